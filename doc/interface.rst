@@ -1,0 +1,272 @@
+Pencader-PGA interface
+======================
+
+The engine has one clock, one synchronous reset, an AXI4-Stream input for
+configuration and patches, an AXI4-Stream output for the refocused patch and the
+phase-estimate packet, two flags, and the scan ports. Everything is sampled and
+launched on the rising edge of ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock, 1.125 GHz in operation, 200 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - west
+     - input data: four samples, sample ``i`` in bits ``[32i+31:32i]``
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - west
+     - high on a configuration beat, low on a patch beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - west
+     - last beat of a packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - west
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - west
+     - engine accepts a beat
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - east
+     - output data
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - east
+     - high on the beats of the phase-estimate packet
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - east
+     - last beat of the patch and last beat of the phase-estimate packet
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - east
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - east
+     - receiver accepts a beat
+   * - ``done``
+     - out
+     - 1
+     - south
+     - high for one cycle after the last beat of the phase-estimate packet
+       is transferred
+   * - ``error``
+     - out
+     - 1
+     - south
+     - high for one cycle when a malformed packet is dropped
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in operation
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - scan chain outputs, 0 until scan is inserted
+
+A beat is transferred on a rising edge at which both ``tvalid`` and ``tready``
+are high. The engine holds ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
+low, and never lowers ``m_axis_tvalid`` before the beat is transferred, except
+by reset.
+
+Input packets
+-------------
+
+The type of a packet is set by ``s_axis_tuser`` on its first beat.
+
+A configuration packet is one beat with ``s_axis_tuser`` and ``s_axis_tlast``
+high. It takes effect for the next patch and holds until the next valid
+configuration packet or a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - Bits
+     - Field
+     - Reset value
+     - Meaning
+   * - 3:0
+     - ``limit``
+     - 8
+     - iteration limit, 1 to 8
+   * - 7:4
+     - ``floor``
+     - 4
+     - window floor code ``f``, 1 to 8: the window never narrows below
+       ``2^f`` samples
+   * - 23:8
+     - ``threshold``
+     - 16
+     - convergence threshold on the mean absolute gradient, in units of
+       1/65536 turn
+   * - 127:24
+     - reserved
+     - 
+     - ignored
+
+A patch packet is 1,792 beats with ``s_axis_tuser`` low: line 0 words 0 to 63,
+then line 1, up to line 27, with ``s_axis_tlast`` on the last beat only. Word
+``w`` of a line holds samples ``4w`` to ``4w+3``.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+Each case below raises ``error`` for one cycle and drops the packet. Beats are
+still accepted and discarded up to and including the next beat with
+``s_axis_tlast`` high. A dropped configuration leaves the configuration as it
+was, and a dropped patch leaves the engine idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - When ``error`` is raised
+   * - configuration beat without ``s_axis_tlast``
+     - after the beat that ends the packet
+   * - configuration with ``limit`` 0 or above 8, or ``floor`` 0 or above 8
+     - after the beat
+   * - patch with ``s_axis_tlast`` before beat 1,792
+     - after that beat
+   * - patch without ``s_axis_tlast`` on beat 1,792
+     - after the beat that ends the packet
+   * - beat with ``s_axis_tuser`` high inside a patch (a configuration
+       inside a patch)
+     - after the beat that ends the packet; the configuration is not applied
+
+Output packets
+--------------
+
+After processing, the engine sends the refocused patch, 1,792 beats in the input
+order with ``m_axis_tuser`` low and ``m_axis_tlast`` on the last beat. Then it
+sends the phase-estimate packet of 34 beats with ``m_axis_tuser`` high and
+``m_axis_tlast`` on the last beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - Contents
+   * - 0 to 31
+     - total phase of bins ``8j`` to ``8j+7`` for beat ``j``, bin ``8j+i``
+       in bits ``[16i+15:16i]``, 16 bits per turn
+   * - 32
+     - status
+   * - 33
+     - cycles of each iteration
+
+Status beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``iterations``
+     - iterations run, 1 to 8
+   * - 8
+     - ``converged``
+     - 1 if the loop stopped on the threshold
+   * - 15:9
+     - 
+     - 0
+   * - 31:16
+     - ``mean_gradient``
+     - mean absolute gradient of the last iteration after mean removal
+   * - 63:32
+     - ``processing_cycles``
+     - rising edges from the edge that transfers the last patch beat to the
+       first edge at which ``m_axis_tvalid`` is high
+   * - 79:64
+     - ``latency``
+     - largest read-to-write-back latency seen, in cycles, saturating at 31
+   * - 111:80
+     - ``saturated``
+     - samples clamped at any lane output, saturating at 2^32 - 1
+   * - 127:112
+     - 
+     - 0
+
+Iteration beat: iteration ``i`` (1 to 8) takes bits ``[16i-1:16i-16]``, its
+length in cycles saturating at 65,535. Iterations not run read 0.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - a beat offered while the engine processes or sends a patch
+     - ``s_axis_tready`` stays low from the transfer of the last patch beat
+       until ``done``, so configuration packets and the next patch wait.
+       They are accepted once ``done`` has been raised.
+   * - back-pressure on the output
+     - output stalls with its beat held; processing is finished by then, so
+       nothing else waits
+   * - gaps in the input stream
+     - the patch is written as it arrives; processing starts after its last
+       beat
+   * - two passes on one bank
+     - cannot happen: the schedule gives every bank one access a cycle, and
+       an RTL assertion checks it
+   * - reset during any transfer or pass
+     - the transfer is lost and the pass ends; the next patch starts clean
+
+Reset timing
+------------
+
+The minimum reset is two cycles of ``rst_n`` low. After the first edge at which
+``rst_n`` is sampled low, ``s_axis_tready``, ``m_axis_tvalid``, ``done`` and
+``error`` may stay live for up to three cycles, and a beat transferred then is
+lost. From the fourth edge they are low until reset ends. After the first edge
+at which ``rst_n`` is sampled high, ``s_axis_tready`` rises within four cycles.
