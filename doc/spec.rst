@@ -236,8 +236,8 @@ round its circle always add up to whole turns, so a mean over all 256 pairs
 could only remove whole-sample shifts. With the edge pair out, a sub-sample
 shift shows as a true linear term and is removed.
 
-* ``mean = floor((sum of d[k] for k != 128) * 257 + 32768) / 65536)``, close to the
-  sum over 255
+* ``mean = floor(((sum of d[k] for k != 128) * 257 + 32768) / 65536)``, close to
+  the sum over 255
 * ``r[k] = wrap16(d[k] - mean)`` for ``k != 128``
 * ``phi[128] = 0``, then ``phi[k] = wrap16(phi[k-1] + r[k])`` for
   ``k = 129, ..., 255, 0, ..., 127``
