@@ -170,7 +170,7 @@ Egress
      - phase macro reads, data in the next cycle
    * - ``status0[127:0], status1[127:0]``
      - in
-     - the two status beats, stable from ``start`` to ``done``
+     - the two status beats, stable from ``first_valid`` to ``done``
    * - ``m_axis_*``
      - 
      - the output stream ports

@@ -148,8 +148,9 @@ module pga
     .done         (done)
   );
 
-  // peak search, fed by the ingress in the first iteration and by the last
-  // inverse stage later
+  // peak search
+  // The ingress feeds it in the first iteration and the last inverse stage
+  // after that.
   logic         net_obs_valid;
   logic         net_obs_slot;
   logic         net_obs_start;
@@ -242,7 +243,8 @@ module pga
     .phasor_ready   (phasor_take)
   );
 
-  // phase macro, read by the egress while it sends
+  // phase macro
+  // The egress reads it while it sends.
   pga_phase_ram u_phase_ram (
     .clk  (clk),
     .ce   (egress_busy ? ph_rd_en : phase_ph_ce),
@@ -306,8 +308,8 @@ module pga
     .status1              (status1)
   );
 
-  // network, with the host port shared by ingress writes and egress reads,
-  // which never overlap
+  // network
+  // Ingress writes and egress reads share the host port and never overlap.
   logic [LANES-1:0]        lane_valid;
   kind_t [LANES-1:0]       lane_kind;
   logic [LANES-1:0][31:0]  lane_a;
@@ -380,8 +382,8 @@ module pga
     .product_im   (product_im)
   );
 
-  // reduction tree, which gives the accumulator port to the phase unit while
-  // the phase unit is busy
+  // reduction tree
+  // The phase unit takes the accumulator port while it is busy.
   logic        reduce_ce;
   logic        reduce_we;
   logic [7:0]  reduce_addr;

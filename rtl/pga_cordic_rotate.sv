@@ -12,20 +12,20 @@ module pga_cordic_rotate (
   };
 
   // 0.60725 x 32767 with four guard bits
-  localparam logic signed [19:0] Gain = 20'sd318366;
+  localparam logic signed [19:0] Radius = 20'sd318366;
 
   // start quadrant and step 0
   logic signed [15:0] theta;
-  logic               far;
+  logic               beyond_quarter;
   logic signed [15:0] z_start;
 
   always_comb begin
     theta = -$signed(phase);
-    far = (theta > 16'sd16384) || (theta < -16'sd16384);
-    z_start = far ? (theta ^ 16'sh8000) : theta;
+    beyond_quarter = (theta > 16'sd16384) || (theta < -16'sd16384);
+    z_start = beyond_quarter ? (theta ^ 16'sh8000) : theta;
   end
 
-  // X and Y are plus or minus Gain after step 0, so only their signs are kept
+  // X and Y are plus or minus Radius after step 0, so only their signs are kept
   logic x_negative;
   logic y_negative;
 
@@ -37,16 +37,16 @@ module pga_cordic_rotate (
   angle_t [Steps-1:1]      z;
 
   always_ff @(posedge clk) begin
-    x_negative <= far;
-    y_negative <= far ^ z_start[15];
+    x_negative <= beyond_quarter;
+    y_negative <= beyond_quarter ^ z_start[15];
     if (z_start >= 0)
       z[1] <= z_start - Angle[0];
     else
       z[1] <= z_start + Angle[0];
   end
 
-  assign x[1] = x_negative ? -Gain : Gain;
-  assign y[1] = y_negative ? -Gain : Gain;
+  assign x[1] = x_negative ? -Radius : Radius;
+  assign y[1] = y_negative ? -Radius : Radius;
 
   // steps 1 to 12, one a stage
   for (genvar i = 1; i < Steps - 1; i++) begin : g_step

@@ -18,7 +18,7 @@ module pga_cordic_vector (
   coordinate_t [Steps-2:0] y;
   logic [Steps-2:0][15:0]  z;
 
-  // half-turn fold into the right half-plane
+  // left half-plane folded over by half a turn
   always_ff @(posedge clk) begin
     if (sum_real < 0) begin
       x[0] <= -36'(sum_real);

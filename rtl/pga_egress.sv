@@ -1,6 +1,6 @@
-// Output stream master: refocused patch, then the phase-estimate packet.
+// Output stream master for the refocused patch and the phase-estimate packet.
 // Reads are issued against credits for the free places in a small FIFO and
-// the output register, so a read is only made when its beat has a place and
+// the output register, so a read is made only when its beat has a place and
 // back-pressure never loses or repeats a beat. Bank data returns two cycles
 // after the read and phase data one cycle after, and the eight total phases
 // of a beat are packed before the beat enters the FIFO.

@@ -1,9 +1,9 @@
-// Input stream slave: packet check, configuration and patch writes.
-// Each patch beat is written to its bank in the cycle after it is transferred
-// and shown to the peak search at the same time. A malformed packet is
-// discarded up to its last beat and reported with one error pulse. After a
-// well-formed patch the port stays closed until the sequencer has gone busy
-// and returned to idle.
+// Input stream slave with the packet check, the configuration and the patch
+// writes. Each patch beat is written to its bank in the cycle after it is
+// transferred and is shown to the peak search at the same time. A malformed
+// packet is discarded up to its last beat and reported with one error pulse.
+// After a well-formed patch the port stays closed until the sequencer has gone
+// busy and returned to idle.
 module pga_ingress (
   input  logic         clk,
   input  logic         rst,
@@ -165,7 +165,7 @@ module pga_ingress (
   );
 
   always_ff @(posedge beat_clk) begin
-    if (transfer) begin
+    if (patch_beat) begin
       line <= beat[10:6];
       word <= beat[5:0];
       data <= s_axis_tdata;

@@ -127,17 +127,17 @@ module pga_lane
   end
 
   // partial products
-  // Each 17x16 product is split at bit 8 of the coefficient into a signed
-  // high part and an unsigned low part, so this stage holds two 17x8 arrays.
-  typedef struct packed {
-    logic signed [24:0] high;
-    logic signed [24:0] low;
-  } partial_t;
+  // Each 17x16 product is split into the four 4-bit digits of the
+  // coefficient, the top digit signed, so this stage holds four short 17x4
+  // arrays and the next one adds them up.
+  typedef logic signed [3:0][20:0] partial_t;
 
   function automatic partial_t split(logic signed [16:0] x, logic signed [15:0] c);
     partial_t part;
-    part.high = x * $signed(c[15:8]);
-    part.low = x * $signed({1'b0, c[7:0]});
+    part[0] = x * $signed({1'b0, c[3:0]});
+    part[1] = x * $signed({1'b0, c[7:4]});
+    part[2] = x * $signed({1'b0, c[11:8]});
+    part[3] = x * $signed(c[15:12]);
     return part;
   endfunction
 
@@ -162,7 +162,8 @@ module pga_lane
   // 2^16 for the forward twiddle, half of 2^15 for the inverse and the
   // correction, none for the conjugate product.
   function automatic logic signed [33:0] combine(partial_t part, logic [33:0] constant);
-    return 34'($signed({part.high, 8'd0})) + 34'(part.low) + $signed(constant);
+    return (34'($signed(part[3])) <<< 12) + (34'($signed(part[2])) <<< 8) + (34'($signed(part[1])) <<< 4)
+           + 34'($signed(part[0])) + $signed(constant);
   endfunction
 
   logic [33:0] round_constant;

@@ -90,6 +90,8 @@ module pga_network
   logic [BANKS-1:0]        write_en;
   logic [BANKS-1:0][7:0]   write_addr;
   logic [BANKS-1:0][127:0] write_data;
+  logic [BANKS-1:0]        pick_lo;
+  logic [BANKS-1:0]        pick_hi;
 
   // bank ports
   logic [BANKS-1:0] host_hit;
@@ -429,8 +431,6 @@ module pga_network
   end
 
   // write targets, decoded for each bank
-  logic [BANKS-1:0] pick_lo;
-  logic [BANKS-1:0] pick_hi;
   logic [7:0]       target_addr_lo;
   logic [7:0]       target_addr_hi;
 

@@ -1,9 +1,11 @@
 // Peak search of each line and read addresses of the shifted first stage.
 // Two slots each track the sample with the largest I^2 + Q^2 of one line,
-// the lowest index winning a tie, over observations of one or two words. The
-// squares take two stages and the compare two more, so a line's peak is stored
-// four cycles after its last observation. A query returns the shifted word
-// addresses, the rotation and the window masks of one operation.
+// the lowest index winning a tie, over observations of one or two words. Each
+// stage holds one carry chain at most (absolute values, carry-save squares,
+// the final add, the compare of all samples, the compare with the slot), so a
+// line's peak is stored five cycles after its last observation. A query
+// returns the shifted word addresses, the rotation and the window masks of one
+// operation.
 module pga_peak_addr (
   input  logic         clk,
   input  logic         rst,
@@ -37,18 +39,21 @@ module pga_peak_addr (
 
   // Stage valids
   logic square_valid;
+  logic partial_valid;
   logic magnitude_valid;
-  logic word_valid;
+  logic candidate_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       square_valid <= 1'b0;
+      partial_valid <= 1'b0;
       magnitude_valid <= 1'b0;
-      word_valid <= 1'b0;
+      candidate_valid <= 1'b0;
     end else begin
       square_valid <= obs_valid;
-      magnitude_valid <= square_valid;
-      word_valid <= magnitude_valid;
+      partial_valid <= square_valid;
+      magnitude_valid <= partial_valid;
+      candidate_valid <= magnitude_valid;
     end
   end
 
@@ -57,19 +62,15 @@ module pga_peak_addr (
 
   pga_clock_gate u_square_gate (
     .clk        (clk),
-    .enable     (obs_valid || square_valid || magnitude_valid || rst),
+    .enable     (obs_valid || square_valid || partial_valid || magnitude_valid || rst),
     .test_enable(scan_en),
     .gated_clk  (square_clk)
   );
 
-  // Partial squares
-  // Each component is split as h*256 + l, so its square is h*h*2^16 + h*l*2^9
-  // + l*l, and h*h and l*l sit side by side without an add.
+  // Absolute values
   logic [255:0] samples;
-  logic [30:0]  base_i [8];
-  logic [30:0]  base_q [8];
-  logic [16:0]  cross_i [8];
-  logic [16:0]  cross_q [8];
+  logic [15:0]  absolute_i [8];
+  logic [15:0]  absolute_q [8];
   logic         square_slot;
   logic         square_start;
   logic         square_end;
@@ -80,34 +81,16 @@ module pga_peak_addr (
 
   assign samples = {obs_hi, obs_lo};
 
-  for (genvar sample = 0; sample < 8; sample++) begin : g_square
-    logic signed [7:0] high_i;
-    logic signed [7:0] high_q;
-    logic        [7:0] low_i;
-    logic        [7:0] low_q;
-    logic        [14:0] high_square_i;
-    logic        [14:0] high_square_q;
-    logic        [15:0] low_square_i;
-    logic        [15:0] low_square_q;
-    logic signed [16:0] product_i;
-    logic signed [16:0] product_q;
+  for (genvar sample = 0; sample < 8; sample++) begin : g_absolute
+    logic [15:0] component_i;
+    logic [15:0] component_q;
 
-    assign high_i = samples[32*sample+15 -: 8];
-    assign low_i = samples[32*sample+7 -: 8];
-    assign high_q = samples[32*sample+31 -: 8];
-    assign low_q = samples[32*sample+23 -: 8];
-    assign high_square_i = 15'(high_i * high_i);
-    assign high_square_q = 15'(high_q * high_q);
-    assign low_square_i = low_i * low_i;
-    assign low_square_q = low_q * low_q;
-    assign product_i = high_i * $signed({1'b0, low_i});
-    assign product_q = high_q * $signed({1'b0, low_q});
+    assign component_i = samples[32*sample+15 -: 16];
+    assign component_q = samples[32*sample+31 -: 16];
 
     always_ff @(posedge square_clk) begin
-      base_i[sample] <= {high_square_i, low_square_i};
-      base_q[sample] <= {high_square_q, low_square_q};
-      cross_i[sample] <= product_i;
-      cross_q[sample] <= product_q;
+      absolute_i[sample] <= component_i[15] ? -component_i : component_i;
+      absolute_q[sample] <= component_q[15] ? -component_q : component_q;
     end
   end
 
@@ -121,7 +104,103 @@ module pga_peak_addr (
     square_word_hi <= obs_word_hi;
   end
 
+  // Carry-save squares
+  // We build I^2 + Q^2 from the partial-product rows of the two squares and
+  // reduce them with 3:2 compressors to a sum and a carry word, because a
+  // mapped multiplier with its final add does not fit one stage at the slow
+  // corner. Row k of the square of u holds u_k at bit 2k and u_k u_j at bit
+  // k+j+1 for every j > k, so rows k and k+9 never overlap and share a term.
+  localparam int TERMS = 18;
+  localparam int LEVELS = levels(TERMS);
+
+  function automatic int rows_at(int level);
+    int rows;
+    rows = TERMS;
+    for (int step = 0; step < level; step++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int levels(int rows);
+    int count;
+    count = 0;
+    while (rows > 2) begin
+      rows = 2 * (rows / 3) + rows % 3;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [31:0] square_row(logic [15:0] value, int position);
+    logic [31:0] row;
+    row = (32'(value) >> (position + 1)) << (2 * position + 2);
+    row[2*position] = 1'b1;
+    return value[position] ? row : '0;
+  endfunction
+
+  function automatic logic [31:0] square_term(logic [15:0] value, int lane);
+    return (lane < 7) ? (square_row(value, lane) | square_row(value, lane + 9)) : square_row(value, lane);
+  endfunction
+
+  logic [31:0] partial_sum [8];
+  logic [31:0] partial_carry [8];
+  logic        partial_slot;
+  logic        partial_start;
+  logic        partial_end;
+  logic [4:0]  partial_line;
+  logic        partial_hi_valid;
+  logic [5:0]  partial_word_lo;
+  logic [5:0]  partial_word_hi;
+
+  for (genvar sample = 0; sample < 8; sample++) begin : g_square
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+      logic [31:0] row [rows_at(level)];
+
+      if (level == 0) begin : g_rows
+        for (genvar lane = 0; lane < 9; lane++) begin : g_lane
+          assign row[2*lane] = square_term(absolute_i[sample], lane);
+          assign row[2*lane+1] = square_term(absolute_q[sample], lane);
+        end
+      end else begin : g_compress
+        localparam int ABOVE = rows_at(level - 1);
+
+        for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
+          logic [31:0] first;
+          logic [31:0] second;
+          logic [31:0] third;
+
+          assign first = g_level[level-1].row[3*group];
+          assign second = g_level[level-1].row[3*group+1];
+          assign third = g_level[level-1].row[3*group+2];
+          assign row[2*group] = first ^ second ^ third;
+          assign row[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+
+        for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
+          assign row[2*(ABOVE/3)+rest] = g_level[level-1].row[3*(ABOVE/3)+rest];
+        end
+      end
+    end
+
+    always_ff @(posedge square_clk) begin
+      partial_sum[sample] <= g_level[LEVELS].row[0];
+      partial_carry[sample] <= g_level[LEVELS].row[1];
+    end
+  end
+
+  always_ff @(posedge square_clk) begin
+    partial_slot <= square_slot;
+    partial_start <= square_start;
+    partial_end <= square_end;
+    partial_line <= square_line;
+    partial_hi_valid <= square_hi_valid;
+    partial_word_lo <= square_word_lo;
+    partial_word_hi <= square_word_hi;
+  end
+
   // Magnitudes
+  // The magnitude is at most 2^31, so the 32-bit words may wrap on the way.
   logic [31:0] magnitude [8];
   logic        magnitude_slot;
   logic        magnitude_start;
@@ -132,125 +211,113 @@ module pga_peak_addr (
   logic [5:0]  magnitude_word_hi;
 
   for (genvar sample = 0; sample < 8; sample++) begin : g_magnitude
-    logic signed [17:0] cross_sum;
-
-    assign cross_sum = 18'($signed(cross_i[sample])) + 18'($signed(cross_q[sample]));
-
     always_ff @(posedge square_clk) begin
-      magnitude[sample] <= 32'(base_i[sample]) + 32'(base_q[sample]) + {{5{cross_sum[17]}}, cross_sum, 9'd0};
+      magnitude[sample] <= partial_sum[sample] + partial_carry[sample];
     end
   end
 
   always_ff @(posedge square_clk) begin
-    magnitude_slot <= square_slot;
-    magnitude_start <= square_start;
-    magnitude_end <= square_end;
-    magnitude_line <= square_line;
-    magnitude_hi_valid <= square_hi_valid;
-    magnitude_word_lo <= square_word_lo;
-    magnitude_word_hi <= square_word_hi;
+    magnitude_slot <= partial_slot;
+    magnitude_start <= partial_start;
+    magnitude_end <= partial_end;
+    magnitude_line <= partial_line;
+    magnitude_hi_valid <= partial_hi_valid;
+    magnitude_word_lo <= partial_word_lo;
+    magnitude_word_hi <= partial_word_hi;
   end
 
-  // Best sample of each word
-  // All pairs are compared at once to keep one comparator level in the stage.
-  // Within a word the lower position is the lower index, so it wins a tie.
-  logic [31:0] word_magnitude [2];
-  logic [1:0]  word_position [2];
-  logic        word_slot;
-  logic        word_start;
-  logic        word_end;
-  logic [4:0]  word_line;
-  logic        word_hi_valid;
-  logic [5:0]  word_index [2];
+  // Best sample of the observation
+  // Every pair is compared at once to keep one comparator level in the stage.
+  // Samples 0 to 3 come from the low word and 4 to 7 from the high word, so
+  // the lower position of a pair has the lower index unless the high word
+  // comes first.
+  logic        lo_first;
+  logic [7:0]  beats [8];
+  logic [7:0]  wins;
+  logic [31:0] best_magnitude;
+  logic [7:0]  best_index;
+  logic [31:0] candidate_magnitude;
+  logic [7:0]  candidate_index;
+  logic        candidate_slot;
+  logic        candidate_start;
+  logic        candidate_end;
+  logic [4:0]  candidate_line;
 
-  for (genvar half = 0; half < 2; half++) begin : g_word
-    logic [3:0] wins;
-    logic [31:0] best_magnitude;
-    logic [1:0] best_position;
+  assign lo_first = magnitude_word_lo < magnitude_word_hi;
 
-    for (genvar position = 0; position < 4; position++) begin : g_wins
-      always_comb begin
-        wins[position] = 1'b1;
-        for (int other = 0; other < 4; other++) begin
-          if (other < position) begin
-            wins[position] &= magnitude[4*half+position] > magnitude[4*half+other];
-          end else if (other > position) begin
-            wins[position] &= magnitude[4*half+position] >= magnitude[4*half+other];
-          end
+  for (genvar first = 0; first < 8; first++) begin : g_first
+    for (genvar second = 0; second < 8; second++) begin : g_second
+      if (first < second) begin : g_pair
+        logic below;
+
+        assign below = magnitude[first] < magnitude[second];
+
+        if ((first < 4) && (second >= 4)) begin : g_cross
+          logic equal;
+
+          assign equal = magnitude[first] == magnitude[second];
+          assign beats[first][second] = !below && (lo_first || !equal);
+          assign beats[second][first] = below || (equal && !lo_first);
+        end else begin : g_same
+          assign beats[first][second] = !below;
+          assign beats[second][first] = below;
         end
+      end else if (first == second) begin : g_self
+        assign beats[first][second] = 1'b1;
       end
     end
+  end
 
-    always_comb begin
-      best_magnitude = '0;
-      best_position = '0;
-      for (int position = 0; position < 4; position++) begin
-        if (wins[position]) begin
-          best_magnitude |= magnitude[4*half+position];
-          best_position |= 2'(position);
-        end
+  always_comb begin
+    for (int sample = 0; sample < 8; sample++) begin
+      if (sample < 4) begin
+        wins[sample] = &beats[sample][3:0] && (!magnitude_hi_valid || &beats[sample][7:4]);
+      end else begin
+        wins[sample] = magnitude_hi_valid && &beats[sample];
       end
     end
+  end
 
-    always_ff @(posedge square_clk) begin
-      word_magnitude[half] <= best_magnitude;
-      word_position[half] <= best_position;
+  always_comb begin
+    best_magnitude = '0;
+    best_index = '0;
+    for (int sample = 0; sample < 8; sample++) begin
+      if (wins[sample]) begin
+        best_magnitude |= magnitude[sample];
+        best_index |= (sample < 4) ? {magnitude_word_lo, 2'(sample)} : {magnitude_word_hi, 2'(sample)};
+      end
     end
   end
 
   always_ff @(posedge square_clk) begin
-    word_slot <= magnitude_slot;
-    word_start <= magnitude_start;
-    word_end <= magnitude_end;
-    word_line <= magnitude_line;
-    word_hi_valid <= magnitude_hi_valid;
-    word_index[0] <= magnitude_word_lo;
-    word_index[1] <= magnitude_word_hi;
+    candidate_magnitude <= best_magnitude;
+    candidate_index <= best_index;
+    candidate_slot <= magnitude_slot;
+    candidate_start <= magnitude_start;
+    candidate_end <= magnitude_end;
+    candidate_line <= magnitude_line;
   end
 
   // Running search
+  // The candidate is compared with both slots at once and the slot picks its
+  // own answer afterwards, to keep the slot mux out of the compare.
   logic [31:0] slot_magnitude [2];
   logic [7:0]  slot_index [2];
-  logic [31:0] held_magnitude;
-  logic [7:0]  held_index;
-  logic [7:0]  lo_index;
-  logic [7:0]  hi_index;
-  logic        lo_beats_hi;
-  logic        lo_beats_held;
-  logic        hi_beats_held;
-  logic        lo_wins;
-  logic        hi_wins;
-  logic [31:0] winner_magnitude;
+  logic [1:0]  candidate_beats;
+  logic        candidate_wins;
   logic [7:0]  winner_index;
 
-  assign held_magnitude = slot_magnitude[word_slot];
-  assign held_index = slot_index[word_slot];
-  assign lo_index = {word_index[0], word_position[0]};
-  assign hi_index = {word_index[1], word_position[1]};
-
-  assign lo_beats_hi = (word_magnitude[0] > word_magnitude[1]) || ((word_magnitude[0] == word_magnitude[1]) && (lo_index < hi_index));
-  assign lo_beats_held = (word_magnitude[0] > held_magnitude) || ((word_magnitude[0] == held_magnitude) && (lo_index < held_index));
-  assign hi_beats_held = (word_magnitude[1] > held_magnitude) || ((word_magnitude[1] == held_magnitude) && (hi_index < held_index));
-
-  assign lo_wins = (!word_hi_valid || lo_beats_hi) && (word_start || lo_beats_held);
-  assign hi_wins = word_hi_valid && !lo_beats_hi && (word_start || hi_beats_held);
-
-  always_comb begin
-    winner_magnitude = held_magnitude;
-    winner_index = held_index;
-    if (lo_wins) begin
-      winner_magnitude = word_magnitude[0];
-      winner_index = lo_index;
-    end else if (hi_wins) begin
-      winner_magnitude = word_magnitude[1];
-      winner_index = hi_index;
-    end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    assign candidate_beats[slot] = (candidate_magnitude > slot_magnitude[slot]) || ((candidate_magnitude == slot_magnitude[slot]) && (candidate_index < slot_index[slot]));
   end
 
+  assign candidate_wins = candidate_start || candidate_beats[candidate_slot];
+  assign winner_index = candidate_wins ? candidate_index : slot_index[candidate_slot];
+
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      slot_magnitude[word_slot] <= winner_magnitude;
-      slot_index[word_slot] <= winner_index;
+    if (candidate_valid && candidate_wins) begin
+      slot_magnitude[candidate_slot] <= candidate_magnitude;
+      slot_index[candidate_slot] <= candidate_index;
     end
   end
 
@@ -258,8 +325,8 @@ module pga_peak_addr (
   logic [7:0] peak [LINES];
 
   always_ff @(posedge clk) begin
-    if (word_valid && word_end) begin
-      peak[word_line] <= winner_index;
+    if (candidate_valid && candidate_end) begin
+      peak[candidate_line] <= winner_index;
     end
   end
 

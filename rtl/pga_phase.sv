@@ -47,6 +47,8 @@ module pga_phase (
   localparam int SumEdge = Bins / 2 + GradientDelay;
   localparam int MeanLoad = SumLast + 1;
   localparam int EdgeGradient = SecondPass + GradientDelay;
+  localparam int EdgeClear = EdgeGradient + 1;
+  localparam int IntegrateFirst = EdgeGradient + 3;
   localparam int IntegrateLast = LastRead + GradientDelay + 1;
   localparam int MeanAbsLoad = IntegrateLast + 1;
   localparam int PhaseReadDelay = GradientDelay - 1;
@@ -130,7 +132,7 @@ module pga_phase (
       sum <= '0;
     else if (count >= 10'(SumFirst) && count <= 10'(SumLast) && count != 10'(SumEdge))
       sum <= sum + 24'($signed(gradient));
-    else if (every_other(count, EdgeGradient + 3, IntegrateLast))
+    else if (every_other(count, IntegrateFirst, IntegrateLast))
       sum <= sum + 24'(difference ^ {16{difference[15]}}) + 24'(difference[15]);
   end
 
@@ -157,16 +159,15 @@ module pga_phase (
   end
 
   always_ff @(posedge clk) begin
-    if (busy && count == 10'(EdgeGradient + 1))
+    if (busy && count == 10'(EdgeClear))
       phi <= '0;
-    else if (busy && every_other(count, EdgeGradient + 3, IntegrateLast))
+    else if (busy && every_other(count, IntegrateFirst, IntegrateLast))
       phi <= phi + difference;
   end
 
   // phasor stream control
-  localparam int Lanes = 4;
   localparam int ShiftFirst = 3 + CordicLatency;
-  localparam int SetReady = ShiftFirst + Lanes;
+  localparam int SetReady = ShiftFirst + pga_pkg::LANES;
 
   logic         streaming;
   logic [4:0]   set_timer;
@@ -176,7 +177,7 @@ module pga_phase (
   logic [127:0] assembly;
   logic [31:0]  phasor;
 
-  assign phasor_read = streaming && set_timer < 5'(Lanes);
+  assign phasor_read = streaming && set_timer < 5'(pga_pkg::LANES);
   assign set_move = streaming && set_timer == 5'(SetReady) && (!phasor_valid || phasor_ready);
 
   always_ff @(posedge clk) begin

@@ -17,8 +17,8 @@ package pga_pkg;
   } kind_t;
 
   // Operation record, issued by the sequencer with the bank read addresses.
-  // Words are the words written back, and also give the twiddles; gather
-  // names the banks that deliver the low and high input words.
+  // The words are those written back, and they also give the twiddles. The
+  // gather fields name the banks that deliver the low and high input words.
   typedef struct packed {
     logic       valid;
     logic       active;

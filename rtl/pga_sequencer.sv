@@ -1,9 +1,9 @@
 // Iteration sequencer. It walks the autofocus loop of a patch as a list of
-// passes over the fourteen line pairs and issues one bank operation a cycle,
-// with its read addresses and its record, so the network and lanes run
-// without stalls. An operation is planned from the counters, given its words
-// in the next cycle and its banks, addresses and peak answer in the third.
-// The unit also keeps the status fields of the patch.
+// passes over the fourteen line pairs and issues one bank operation a cycle
+// with its read addresses and its record, so the network and lanes never
+// stall. An operation is planned from the counters, gets its words in the
+// next cycle and its banks, addresses and peak answer in the third. The unit
+// also keeps the status fields of the patch.
 module pga_sequencer
   import pga_pkg::*;
 (
@@ -53,10 +53,10 @@ module pga_sequencer
   output logic [127:0]          status1
 );
 
-  // Idle cycles planned between passes: the shifted stage must wait for the
-  // peak of the last inverse stage, and a pass that reads what the previous
-  // one wrote, or reads a bank pair that it still writes, waits for its
-  // write-back.
+  // Idle cycles between passes. The shifted stage waits until the peak of the
+  // last inverse stage is stored. A pass that reads what the previous one
+  // wrote, or a bank pair that the previous one still writes, waits for the
+  // write-back to drain.
   localparam logic [9:0] PeakDrain = 10'd15;
   localparam logic [9:0] WriteDrain = 10'd11;
   localparam logic [9:0] FinishDrain = 10'd14;
@@ -595,7 +595,7 @@ module pga_sequencer
 
   // status
   // Processing time runs from the edge that takes the last patch beat to the
-  // first edge with m_axis_tvalid high; an iteration runs until its last
+  // first edge with m_axis_tvalid high. An iteration runs until its last
   // accumulator write.
   logic        processing_run;
   logic [31:0] processing_cycles;
