@@ -133,7 +133,7 @@ except in the saturation case.
      - 2, 4, 0
      - a configuration without ``tlast``, limits 0 and 9, floor codes 0 and 9,
        a patch ending at beat 100, one ending at beat 1,800, and one with a
-       configuration beat at beat 501, then a good patch; 8 errors
+       configuration beat at beat 501, a configuration beat at beat 1 followed by a whole patch of beats, a patch without ``tlast`` followed by a whole patch of beats, then a good patch; 10 errors
    * - ``stalls``, ``reset_ingress``, ``reset_iteration``
      - 2, 4, 0
      - 12 points, random smooth error

@@ -106,7 +106,7 @@ Peak and address
      - out
      - the stored peak of ``q_line``, for the status and the bench
 
-A stored peak is valid four cycles after the ``obs_end`` observation. The
+A stored peak is valid five cycles after the ``obs_end`` observation. The
 answer uses the peak of ``q_line`` stored at the time of the query.
 
 Phase unit

@@ -120,6 +120,14 @@ def malformed_traffic(seed):
     inside[-1] = (0, 1, inside[-1][2])
     beats += inside
 
+    # configuration beat at beat 1, then a whole patch's worth of beats up to tlast
+    beats += [good[0], (1, 0, model.config_word(2, 4, 0))]
+    beats += [(0, 0, data) for _, _, data in good[:-1]] + [(0, 1, good[-1][2])]
+
+    # patch without tlast on beat 1792, then exactly one patch's worth of beats up to tlast
+    beats += [(0, 0, data) for _, _, data in good]
+    beats += [(0, 0, data) for _, _, data in good[:-1]] + [(0, 1, good[-1][2])]
+
     beats += config(2, 4, 0) + good
     return beats
 
@@ -167,7 +175,7 @@ def build_cases():
                          "quadratic phase error, full-scale corner samples in lines 0 to 3",
                          config(3, 4, 0) + patch(re, im))
 
-    cases["malformed"] = ("eight malformed packets, then limit 2, floor 4, threshold 0 and a patch",
+    cases["malformed"] = ("ten malformed packets, then limit 2, floor 4, threshold 0 and a patch",
                           malformed_traffic(109))
 
     ordinary = [("stalls", 110, 2), ("reset_ingress", 111, 2), ("reset_iteration", 112, 2),

@@ -85,7 +85,7 @@ module pga_egress #(
       state <= IDLE;
       index <= '0;
     end else begin
-      case (state)
+      unique case (state)
         IDLE: begin
           if (start) begin
             state <= PATCH;
@@ -120,9 +120,6 @@ module pga_egress #(
             state <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
@@ -136,11 +133,9 @@ module pga_egress #(
   end
 
   // Status flags
-  // The start pulse counts as busy so that the port stays closed in the cycle
-  // between the end of processing and the first egress cycle.
   logic first_pending;
 
-  assign busy = (state != IDLE) || start;
+  assign busy = state != IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -164,7 +159,7 @@ module pga_egress #(
 
   pga_clock_gate u_data_gate (
     .clk        (clk),
-    .enable     ((state != IDLE) || rst),
+    .enable     (busy || rst),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
   );

@@ -69,7 +69,7 @@ module pga_ingress (
   always_comb begin
     state_next = state;
     bad_packet = 1'b0;
-    case (state)
+    unique case (state)
       IDLE: begin
         if (config_beat) begin
           if (!s_axis_tlast) begin
@@ -106,9 +106,6 @@ module pga_ingress (
         if (accept) begin
           state_next = IDLE;
         end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end
