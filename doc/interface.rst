@@ -106,7 +106,8 @@ Ports
      - scan chain outputs, 0 until scan is inserted
 
 A beat is transferred on a rising edge at which both ``tvalid`` and ``tready``
-are high. The engine holds ``m_axis_tdata``, ``m_axis_tuser`` and
+are high. While the engine is idle, out of reset and not holding a patch,
+``s_axis_tready`` is high, whether or not a beat is offered. The engine holds ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
 low, and never lowers ``m_axis_tvalid`` before the beat is transferred, except
 by reset.

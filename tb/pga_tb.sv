@@ -99,6 +99,7 @@ module pga_tb;
   int error_count = 0;
   bit done_due = 1'b0;
   bit busy = 1'b0;
+  int idle_edges = 0;
   bit first_valid_due = 1'b0;
   int patch_end_cycle = 0;
   bit processing_valid = 1'b0;
@@ -337,6 +338,14 @@ module pga_tb;
         // Input stream
         if (busy && s_axis_tready) begin
           fail("s_axis_tready high between the last patch beat and done");
+        end
+        if (busy) begin
+          idle_edges = 0;
+        end else if (idle_edges <= READY_RISE_EDGES) begin
+          idle_edges++;
+        end
+        if (!busy && idle_edges > READY_RISE_EDGES && release_age > READY_RISE_EDGES && !s_axis_tready) begin
+          fail("s_axis_tready low while the engine is idle");
         end
         if (s_axis_tvalid && s_axis_tready) begin
           accepted++;
