@@ -1,0 +1,65 @@
+# Flow settings for pga, by stage
+
+# Design and kit
+export DESIGN = pga
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export BUILD_DIR = build/pga
+export SCRATCH_DIR = build/flow
+export THREADS ?= 4
+
+# Libraries
+# The first Vt named gives the flops and the clock cells. The slow corner
+# (SS, 0.63 V, 100 C) is the one that synthesis and repair close against.
+VT_TAGS = LVT RVT SLVT
+lib_set = $(foreach vt,$(VT_TAGS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
+export SLOW_LIBS = $(call lib_set,SS)
+export FAST_LIBS = $(call lib_set,FF)
+export FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# Synthesis
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQNx*.
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export CLOCK_PERIOD_PS = 889
+export SLVT_MAX_PCT = 35
+export TIE_HI = TIEHIx1_ASAP7_75t_L H
+export TIE_LO = TIELOx1_ASAP7_75t_L L
+
+# Floorplan
+# The die is sized from the synthesised cell area times CELL_ALLOWANCE, which
+# covers the scan flops (about 4%), taps (2%) and placement repair (9%).
+export UTILIZATION_PCT = 46
+export UTILIZATION_BAND_PCT = 5
+export CELL_ALLOWANCE = 1.15
+export ASPECT_RATIO = 1.25
+export CORE_MARGIN = 2.16
+export SITE = asap7sc7p5t
+export MACRO_HALO = 2.16
+export PAIR_CHANNEL = 16.2
+export CENTRE_BAND = 40.5
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M5-M7
+
+# Scan
+export SCAN_CHAINS = 16
+export SCAN_BALANCE_PCT = 5
+
+# Placement
+export GPL_TIMING_DRIVEN ?= 1
+export PLACE_DENSITY = 0.62
+export SETUP_MARGIN_PS = 0

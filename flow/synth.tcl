@@ -1,0 +1,51 @@
+# Synthesis at the slow corner
+yosys -import
+
+set out $::env(STAGE_DIR)
+set top $::env(DESIGN)
+
+set liberty_args {}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  lappend liberty_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use_args -dont_use $pattern
+}
+
+read_rtlil $::env(SETUP_RTLIL)
+hierarchy -check -top $top
+
+# Generic synthesis
+# Every module keeps its hierarchy through mapping, so each cell name starts
+# with its unit's instance path, and ABC maps one unit at a time. Adders take
+# the Kogge-Stone map and no full-adder cells, which map slowly on this kit.
+synth -top $top -noabc -extra-map +/choices/kogge-stone.v
+yosys rename -wire
+opt -purge
+
+# Flops from the first Vt only
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use_args
+opt
+
+# Logic mapped for delay at the clock period
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx4_ASAP7_75t_R"
+puts $handle "set_load 5"
+close $handle
+# The default ABC script maps adders as ripple chains, which missed the clock
+# by 240 ps in the lanes, so we give it a delay-driven script of our own.
+abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints -script flow/abc_delay.script {*}$liberty_args {*}$dont_use_args
+
+# Netlist clean-up
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+check -assert -mapped
+
+tee -o $out/stat.rpt stat -top $top {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.synth.v

@@ -1,0 +1,66 @@
+# Pencader-PGA
+
+Pencader-PGA is the phase-gradient autofocus engine of a synthetic-aperture
+sonar imaging SoC. It takes a patch of 28 range lines by 256 complex azimuth
+samples from the backprojection engine over a 128-bit AXI4-Stream, runs the
+phase-gradient autofocus loop (peak centring and windowing, 256-point azimuth
+transforms on four butterfly lanes, conjugate-product gradient estimate,
+integration and correction in the azimuth-frequency domain) for up to eight
+iterations, and streams out the refocused patch and a phase-estimate packet.
+It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
+(0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
+256x32 phase memory.
+
+**Status: not signed off.** The RTL, the testbench and the model agree bit for
+bit, and the flow reaches placement. Clock tree, routing and the full sign-off
+run are not built yet. Every open item is listed in `signoff/pending`.
+
+![placed block](doc/images/placed.png)
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Iteration time, four lanes | at most 27,000 cycles | 24,706 | bench `workload` (`signoff --only bench`) |
+| Read-to-write-back latency | at most 12 cycles | 12 | bench `workload` |
+| Bench runs matching the model | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` |
+| Mutants caught | 26 of 30 and 14 of 20 | passed, 3 survivors listed | `signoff --only mutants` |
+| Synthesised cells | about 52,000 planned, 156,000 ceiling | 112,000 | runs: trial synthesis |
+| Setup slack at placement, SS, 5% OCV | about -45 ps or better | see runs | runs: placement |
+| Clock period | 889 ps | 889 ps in the constraints | constraints/func.sdc |
+| Insertion delay, skew | 350 ps, 80 ps | not built | |
+| Static IR drop | 3% per rail | not built | |
+| SLVT share | at most 35% of cells | see runs | runs: placement |
+| Scan chains | 16, lengths within 5% | see runs | runs: placement |
+
+## Using it
+
+The tools are the installed ones: the `signoff` command (the project's
+sign-off), Yosys, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts,
+Verilator, Icarus Verilog and Python 3 with numpy and pytest.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
+| `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
+| `make placed-image` | the layout picture above |
+| `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
+| `python3 model/focus_study.py` | the focusing figures of the model note |
+
+`build/` is not part of the repository. Each stage is redone only when the
+content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the engine, one module a file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated bench cases and the floorplan check's bad input |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | the Yosys and OpenROAD flow, stage by stage |
+| `scripts/` | the floorplan and scan rule check |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, unit interfaces, verification plan, model note, design review |
+| `runs/` | the run table and the records of runs that decided something |
