@@ -63,6 +63,9 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
   lappend failures "$unconnected supply pins off their nets"
 }
+# Cells off their rows after global placement read as unconnected to the
+# rails, so the grid is checked on a legalised copy that is not saved.
+detailed_placement
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend failures "check_power_grid $net: $message"

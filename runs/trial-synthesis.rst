@@ -5,7 +5,9 @@ The first synthesis of the full engine, at four lanes, was made with the
 flow's ``synth`` stage (Yosys with the Kogge-Stone adder map and ABC mapping
 for delay at 889 ps, LVT flops, LVT, RVT and SLVT logic at the slow corner).
 A second run left out the Kogge-Stone map to see how much of the count the
-adders cause.
+adders cause. A third used the delay-driven ABC script that the flow now
+uses (see the record of the first placement), which adds buffers and upsized
+gates and takes 550 s instead of 190 s.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,10 @@ adders cause.
      - 102,668
      - 12,711
      - 25,173
+   * - Kogge-Stone adders, delay-driven ABC script (flow now)
+     - 127,559
+     - 12,711
+     - 27,620
 
 The ten macros take 12,289 um2. The largest units are:
 

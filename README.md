@@ -17,6 +17,11 @@ run are not built yet. Every open item is listed in `signoff/pending`.
 
 ![placed block](doc/images/placed.png)
 
+The placed block from the first placement run (runs: first placement): eight
+sample banks in two rows, the accumulator and phase memories between the south
+banks, input pins on the west edge, output pins on the east edge, and clock,
+reset, flags and scan pins on the south edge.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -25,13 +30,14 @@ run are not built yet. Every open item is listed in `signoff/pending`.
 | Read-to-write-back latency | at most 12 cycles | 12 | bench `workload` |
 | Bench runs matching the model | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed, 3 survivors listed | `signoff --only mutants` |
-| Synthesised cells | about 52,000 planned, 156,000 ceiling | 112,000 | runs: trial synthesis |
-| Setup slack at placement, SS, 5% OCV | about -45 ps or better | see runs | runs: placement |
+| Synthesised cells | about 52,000 planned, 156,000 ceiling | 127,559 (not met) | runs: trial synthesis |
+| Setup slack at placement, SS, 5% OCV | about -45 ps or better | -47.2 ps | runs: first placement |
 | Clock period | 889 ps | 889 ps in the constraints | constraints/func.sdc |
 | Insertion delay, skew | 350 ps, 80 ps | not built | |
 | Static IR drop | 3% per rail | not built | |
-| SLVT share | at most 35% of cells | see runs | runs: placement |
-| Scan chains | 16, lengths within 5% | see runs | runs: placement |
+| SLVT share | at most 35% of cells | 9% | runs: first placement |
+| Scan chains | 16, lengths within 5% | 16 of 794 or 795 flops | runs: first placement |
+| Utilization | 46% at the start | 45.7% after placement repair | runs: first placement |
 
 ## Using it
 
