@@ -18,9 +18,10 @@ check-floorplan-selftest:
 # Continuous integration
 # The flow runs in its own folder with a placement that is not timing-driven,
 # because CI checks constraints, macros, supplies, floorplan and chains here,
-# not slack.
+# not slack. The stitched database is legalised before the floorplan check,
+# whose keep-out rule needs cells on their rows.
 CI_BUILD = build/ci
-CI_DB = $(CI_BUILD)/scan_stitch/$(DESIGN).odb
+CI_DB = $(CI_BUILD)/legal/$(DESIGN).odb
 
 .PHONY: ci ci-model ci-signoff ci-placement
 
@@ -36,5 +37,7 @@ ci-signoff:
 
 ci-placement:
 	$(MAKE) ci-flow scan_stitch BUILD_DIR=$(CI_BUILD) GPL_TIMING_DRIVEN=0 THREADS=8
+	@$(STAGE) $(CI_BUILD)/legal $(OR_COMMON) flow/ci_legalize.tcl $(CI_BUILD)/scan_stitch/$(DESIGN).odb -- \
+		env INPUT_DB=$(CI_BUILD)/scan_stitch/$(DESIGN).odb $(OPENROAD) flow/ci_legalize.tcl
 	signoff run signoff/pga.toml --early $(CI_DB) --out build/signoff/ci.early -j 4
 	env CHECK_DB=$(CI_DB) $(OPENROAD) scripts/check_floorplan.tcl

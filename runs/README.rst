@@ -48,3 +48,11 @@ the clock tree is built.
      - 
      - 
      - 15,580 without macros
+   * - delay-driven ABC, placement not timing-driven
+     - placement repair
+     - -22.8
+     - -0.071
+     - not timed
+     - not measured
+     - not run
+     - 29,692

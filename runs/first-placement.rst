@@ -49,3 +49,50 @@ hour), ended global placement at -186.1 ps and -24.4 ns of TNS, against
 -240.65 ps and -122.0 ns. Its worst path is no longer an adder but an
 unbuffered net of 66 fF into the peak unit's absolute-value stage, which
 placement repair buffers.
+
+Placement repair on that second run (the committed flow with
+``GPL_TIMING_DRIVEN=0``, 560 s for the stage) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Delay-driven ABC
+   * - WNS at placement
+     - -47.2 ps
+     - -22.8 ps
+   * - TNS
+     - -12.8 ns
+     - -0.071 ns (5 endpoints)
+   * - Instances after repair
+     - 131,296
+     - 140,542
+   * - Cell area
+     - 28,319 um2
+     - 29,692 um2
+   * - Utilization (floorplan check)
+     - 45.7%
+     - 45.1%
+   * - SLVT share
+     - 9%
+     - 31%
+   * - Scan chains
+     - 794 or 795 flops
+     - 808 or 809 flops
+
+The five failing endpoints are all in the vectoring CORDIC of the phase unit:
+
+.. code-block:: text
+
+   u_phase/u_cordic_vector/y[323]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  827.36  850.19  -22.84 (VIOLATED)
+   u_phase/u_cordic_vector/y[321]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  830.89  852.45  -21.56 (VIOLATED)
+   u_phase/u_cordic_vector/x[178]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.60  848.13   -9.54 (VIOLATED)
+
+Each CORDIC stage is a 36-bit add or subtract chosen by the sign of ``Y``,
+which fans out to every bit of the stage. The next step is to register that
+sign once more, or narrow ``X`` and ``Y`` to the 34 bits that the input range
+needs. The SLVT share of 31% is within the limit of 35% but leaves little room
+for the clock tree's repairs. The floorplan and scan check is clean on this
+database. Congestion was not measured on this run.
+
