@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is a run that decided something. The records beside this file give
+Each row is a flow run that decided something; the sustained workload of the
+testbench has its own record. The records beside this file give
 the cause and the fix. Slack is at the slow corner with ideal clocks before
 the clock tree is built.
 
