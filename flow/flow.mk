@@ -7,7 +7,6 @@ include flow/config.mk
 
 export TMPDIR = /tmp
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export SLANG_ARGS ?=
 export SDC = constraints/func.sdc
 export SETUP_RTLIL = $(BUILD_DIR)/setup/$(DESIGN).rtlil
 export SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).synth.v

@@ -9,7 +9,7 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 }
 
 # The assertions are for simulation only, so the elaborated design drops them.
-read_slang --top $::env(DESIGN) --keep-hierarchy --ignore-assertions {*}$::env(SLANG_ARGS) {*}$::env(RTL_FILES)
+read_slang --top $::env(DESIGN) --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
