@@ -86,7 +86,7 @@ insertion delay and skew). The other known weaknesses are:
   timing-driven. The committed flow's default, timing-driven global
   placement, takes 74 minutes at four threads and has been run only with the
   earlier ABC script (-47.2 ps). Five CORDIC endpoints still fail.
-- CI takes about 40 minutes, against an aim of 20, mostly in mutants,
+- CI takes about 32 minutes, against an aim of 20, mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench: bit 4 of the latency timestamp (the
   pipeline never holds an operation for 16 cycles, so no test reaches it), the
