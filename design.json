@@ -10,6 +10,7 @@
     "rtl/pga_phase_ram.sv",
     "rtl/pga_ingress.sv",
     "rtl/pga_peak_addr.sv",
+    "rtl/pga_cordic_vector_step.sv",
     "rtl/pga_cordic_vector.sv",
     "rtl/pga_cordic_rotate.sv",
     "rtl/pga_phase.sv",

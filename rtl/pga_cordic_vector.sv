@@ -19,31 +19,43 @@ module pga_cordic_vector (
   logic [Steps-2:0][15:0]  z;
 
   // left half-plane folded over by half a turn
+  coordinate_t x_fold;
+  coordinate_t y_fold;
+  logic [15:0] z_fold;
+
   always_ff @(posedge clk) begin
     if (sum_real < 0) begin
-      x[0] <= -36'(sum_real);
-      y[0] <= -36'(sum_imag);
-      z[0] <= 16'h8000;
+      x_fold <= -36'(sum_real);
+      y_fold <= -36'(sum_imag);
+      z_fold <= 16'h8000;
     end else begin
-      x[0] <= 36'(sum_real);
-      y[0] <= 36'(sum_imag);
-      z[0] <= 16'h0000;
+      x_fold <= 36'(sum_real);
+      y_fold <= 36'(sum_imag);
+      z_fold <= 16'h0000;
     end
   end
 
+  assign x[0] = x_fold;
+  assign y[0] = y_fold;
+  assign z[0] = z_fold;
+
   // steps 0 to 11, one a stage
+  // Each step is a module of its own, so that synthesis maps it for its own
+  // delay. Mapped as one module, the steps were relaxed to the longer last
+  // stage and their adders became ripple chains.
   for (genvar i = 0; i < Steps - 2; i++) begin : g_step
-    always_ff @(posedge clk) begin
-      if (y[i] >= 0) begin
-        x[i+1] <= x[i] + (y[i] >>> i);
-        y[i+1] <= y[i] - (x[i] >>> i);
-        z[i+1] <= z[i] + Angle[i];
-      end else begin
-        x[i+1] <= x[i] - (y[i] >>> i);
-        y[i+1] <= y[i] + (x[i] >>> i);
-        z[i+1] <= z[i] - Angle[i];
-      end
-    end
+    pga_cordic_vector_step #(
+      .Shift(i),
+      .Angle(Angle[i])
+    ) u_step (
+      .clk  (clk),
+      .x_in (x[i]),
+      .y_in (y[i]),
+      .z_in (z[i]),
+      .x_out(x[i+1]),
+      .y_out(y[i+1]),
+      .z_out(z[i+1])
+    );
   end
 
   // steps 12 and 13 share a stage because the last step only needs the sign of Y
