@@ -1,26 +1,47 @@
 #!/bin/sh
 # The floorplan check must reject known bad inputs, each for its own rule.
 # Usage (from make, which exports the flow settings): check_floorplan_selftest.sh
-set -u
+set -eu
 
 bad_def=tests/cases/floorplan_pin_side.def
 log_dir=build/flow/check_floorplan_selftest
 mkdir -p "$log_dir"
 status=0
 
-expect_fault() {
+reject() {
   case_name=$1
   pattern=$2
   shift 2
   log="$log_dir/$case_name.log"
   if env "$@" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >"$log" 2>&1; then
     echo "selftest $case_name: the check passed a bad input"
-    status=1
-  elif ! grep -q "$pattern" "$log"; then
+    return 1
+  fi
+  if ! grep -qF "$pattern" "$log"; then
     echo "selftest $case_name: the check failed without '$pattern' (see $log)"
+    return 1
+  fi
+}
+
+expect_fault() {
+  if reject "$@"; then
+    echo "selftest $1: rejected as expected"
+  else
+    status=1
+  fi
+}
+
+# The generated cases break one rule of an otherwise clean floorplan, so a
+# second failing rule means the case no longer tests the rule it is named for.
+expect_only_fault() {
+  rule=$2
+  if ! reject "$1" "FAIL $rule: $3" CHECK_DEF="tests/cases/floorplan_$1.def"; then
+    status=1
+  elif grep '^FAIL ' "$log" | grep -qv "^FAIL $rule: "; then
+    echo "selftest $1: rules other than $rule failed as well (see $log)"
     status=1
   else
-    echo "selftest $case_name: rejected as expected"
+    echo "selftest $1: rejected as expected"
   fi
 }
 
@@ -28,4 +49,18 @@ expect_fault pin_side "FAIL pins: s_axis_tvalid is on east, expected west" CHECK
 expect_fault signal_layers "FAIL layers: signal layers M2-M9" CHECK_DEF=$bad_def SIGNAL_LAYERS=M2-M9
 expect_fault missing_setting "missing setting SCAN_CHAINS" CHECK_DEF=$bad_def SCAN_CHAINS=
 expect_fault missing_input "no DEF" CHECK_DEF=tests/cases/absent.def
+
+# Generated cases
+generated="$log_dir/generated"
+mkdir -p "$generated"
+python3 tests/cases/gen_floorplan_cases.py "$generated"
+for def in utilization slvt scan_balance; do
+  if ! cmp -s "$generated/floorplan_$def.def" "tests/cases/floorplan_$def.def"; then
+    echo "selftest $def: tests/cases/floorplan_$def.def differs from its generator"
+    status=1
+  fi
+done
+expect_only_fault utilization utilization "36.1% is outside 46% +- 5"
+expect_only_fault slvt vt "SLVT is 37.5% of the cells, over 35%"
+expect_only_fault scan_balance scan "chain lengths 2 to 3 differ by more than 5%"
 exit $status
