@@ -15,6 +15,54 @@ check-floorplan: place
 check-floorplan-selftest:
 	scripts/check_floorplan_selftest.sh
 
+# Sign-off
+# Rebuilds the block to GDS and the hand-off views, runs the sign-off command
+# on every check in both modes and corners, then our own checks and their
+# self-tests. Every check runs even when an earlier one fails. A failing own
+# check is open when signoff/pending lists its key, as the command treats its
+# own pending rows, and fails the target otherwise.
+SIGNOFF_OUT = build/signoff/pga
+FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
+OWN_CHECKS = floorplan:check-final-floorplan clock_tree:check-clock-tree \
+	scan_flush:scan-flush reset_four_state:reset-four-state \
+	selftests:own-selftests
+
+.PHONY: signoff check-final-floorplan check-clock-tree scan-flush reset-four-state own-selftests
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/pga.toml --out $(SIGNOFF_OUT) -j 6 || status=1; \
+	for entry in $(OWN_CHECKS); do \
+	  key=$${entry%%:*}; target=$${entry#*:}; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    echo "own check $$key: PASS"; \
+	  elif grep -q "^$$key " signoff/pending; then \
+	    echo "own check $$key: FAIL, open in signoff/pending"; \
+	  else \
+	    echo "own check $$key: FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-final-floorplan:
+	env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-clock-tree:
+	env CHECK_DB=$(FINAL_DB) SPEF=$(BUILD_DIR)/final/$(DESIGN).spef CHECK_OUT=build/checks/clock \
+		$(OPENROAD) scripts/check_clock_tree.tcl
+
+scan-flush:
+	scripts/scan_flush.sh $(FINAL_DB) build/checks/scan_flush
+
+reset-four-state:
+	scripts/reset_four_state.sh $(FINAL_DB) build/checks/reset
+
+own-selftests:
+	scripts/check_floorplan_selftest.sh
+	scripts/check_clock_tree_selftest.sh $(call stage_db,place)
+	scripts/scan_flush_selftest.sh
+	scripts/reset_four_state_selftest.sh
+
 # Continuous integration
 # The flow runs in its own folder with a placement that is not timing-driven,
 # because CI checks constraints, macros, supplies, floorplan and chains here,

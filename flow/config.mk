@@ -60,6 +60,31 @@ export SCAN_CHAINS = 16
 export SCAN_BALANCE_PCT = 5
 
 # Placement
-export GPL_TIMING_DRIVEN ?= 1
+# Timing-driven global placement took 74 minutes and did not end better after
+# repair (runs: first placement), so the placer is routability-driven only.
+export GPL_TIMING_DRIVEN ?= 0
 export PLACE_DENSITY = 0.62
 export SETUP_MARGIN_PS = 0
+
+# Clock tree
+# SLVT buffers keep the insertion delay of a tree over 13,000 flops under the
+# 350 ps cap. Clock wires are estimated on M5, where the tree is routed.
+export CLOCK_RC_LAYER = M5
+export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_CLUSTER_SIZE = 20
+export CLOCK_CLUSTER_DIAMETER = 40
+export CLOCK_INSERTION_MAX_PS = 350
+export CLOCK_SKEW_MAX_PS = 80
+export HOLD_MARGIN_PS = 5
+
+# Routing
+# Signals stay on M2 to M7 and the clock on M5 to M7; M8 and M9 carry power.
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+export ROUTE_THREADS ?= 12
+export ROUTE_ITERATIONS = 64
+
+# Final
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export PYTHON_EXE ?= /opt/eda/bin/python3

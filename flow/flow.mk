@@ -1,7 +1,7 @@
 # Stage rules of the pga flow
 # Each stage reads the previous stage's output and writes its own folder under
-# BUILD_DIR. flow/stage.sh reruns a stage only when the content of its inputs
-# or its command changes.
+# BUILD_DIR. flow/stage.sh reruns a stage only when the content of its inputs,
+# the settings that its scripts read, or its command changes.
 
 include flow/config.mk
 
@@ -14,16 +14,16 @@ export SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).synth.v
 STAGE = flow/stage.sh
 YOSYS = yosys -c
 OPENROAD = openroad -no_init -no_splash -exit
-OR_COMMON = flow/common.tcl flow/config.mk $(SDC)
+OR_COMMON = flow/common.tcl $(SDC)
 stage_db = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
-.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place ci-flow placed-image
+.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route final gds handoff ci-flow placed-image
 
 setup:
-	@$(STAGE) $(BUILD_DIR)/setup design.json flow/config.mk flow/setup.tcl $(RTL_FILES) -- $(YOSYS) flow/setup.tcl
+	@$(STAGE) $(BUILD_DIR)/setup design.json flow/setup.tcl $(RTL_FILES) -- $(YOSYS) flow/setup.tcl
 
 synth: setup
-	@$(STAGE) $(BUILD_DIR)/synth flow/config.mk flow/synth.tcl flow/abc_delay.script $(SETUP_RTLIL) -- $(YOSYS) flow/synth.tcl
+	@$(STAGE) $(BUILD_DIR)/synth flow/synth.tcl flow/abc_delay.script $(SETUP_RTLIL) -- $(YOSYS) flow/synth.tcl
 
 floorplan: synth
 	@$(STAGE) $(BUILD_DIR)/floorplan $(OR_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) -- \
@@ -49,15 +49,52 @@ place: scan_stitch
 	@$(STAGE) $(BUILD_DIR)/place $(OR_COMMON) flow/place.tcl $(call stage_db,scan_stitch) -- \
 		env INPUT_DB=$(call stage_db,scan_stitch) $(OPENROAD) flow/place.tcl
 
-# The clock-tree stage that follows place must set ::clock_tree_built to 1 and
-# read the SDC again before its timing repair, so that the port budgets count
-# from the mean register arrival of the built tree.
+cts: place
+	@$(STAGE) $(BUILD_DIR)/cts $(OR_COMMON) flow/cts.tcl $(call stage_db,place) -- \
+		env INPUT_DB=$(call stage_db,place) $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	@$(STAGE) $(BUILD_DIR)/global_route $(OR_COMMON) flow/global_route.tcl $(call stage_db,cts) -- \
+		env INPUT_DB=$(call stage_db,cts) $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) $(BUILD_DIR)/detail_route $(OR_COMMON) flow/detail_route.tcl $(call stage_db,global_route) -- \
+		env INPUT_DB=$(call stage_db,global_route) $(OPENROAD) flow/detail_route.tcl
+
+final: detail_route
+	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl $(call stage_db,detail_route) -- \
+		env INPUT_DB=$(call stage_db,detail_route) $(OPENROAD) flow/final.tcl
+
+# The GDS is streamed by the platform's KLayout script from the final DEF and
+# the cells' layouts. The SRAM views have no layout and stay empty cells.
+GDS_DIR = $(BUILD_DIR)/gds
+gds: final
+	@$(STAGE) $(GDS_DIR) flow/gds.sh $(BUILD_DIR)/final/$(DESIGN).def -- \
+		env DEF=$(BUILD_DIR)/final/$(DESIGN).def flow/gds.sh
+
+# Hand-off views
+# The abstract LEF and the SS model come from one session, the FF model from
+# another. The netlist, SPEF and SDC are the final stage's and the project's.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff_corner = @$(STAGE) $(BUILD_DIR)/handoff_$(1) $(OR_COMMON) flow/handoff.tcl $(BUILD_DIR)/final/$(DESIGN).odb \
+	$(BUILD_DIR)/final/$(DESIGN).spef -- env INPUT_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
+	SPEF=$(BUILD_DIR)/final/$(DESIGN).spef HANDOFF_CORNER=$(1) $(OPENROAD) flow/handoff.tcl
+
+handoff: gds
+	$(call handoff_corner,slow)
+	$(call handoff_corner,fast)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/handoff_slow/$(DESIGN).lef $(BUILD_DIR)/handoff_slow/$(DESIGN)_slow.lib \
+		$(BUILD_DIR)/handoff_fast/$(DESIGN)_fast.lib $(BUILD_DIR)/gds/$(DESIGN).gds \
+		$(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)
 
 ci-flow: global_place
 	@$(STAGE) $(BUILD_DIR)/ci $(OR_COMMON) flow/ci_checks.tcl $(call stage_db,global_place) -- \
 		env INPUT_DB=$(call stage_db,global_place) $(OPENROAD) flow/ci_checks.tcl
 
 placed-image: place
-	@$(STAGE) $(BUILD_DIR)/image flow/config.mk flow/image.tcl $(call stage_db,place) -- \
+	@$(STAGE) $(BUILD_DIR)/image flow/image.tcl $(call stage_db,place) -- \
 		env INPUT_DB=$(call stage_db,place) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 	@convert $(BUILD_DIR)/image/placed_full.png -resize 600x -colors 64 PNG8:doc/images/placed.png

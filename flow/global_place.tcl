@@ -1,4 +1,4 @@
-# Global placement, timing-driven and routability-driven
+# Global placement, routability-driven, timing-driven on request
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage $::env(INPUT_DB)

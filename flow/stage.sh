@@ -23,9 +23,19 @@ for input in $inputs; do
   fi
 done
 
-# The stamp hashes every input file and the command line, in order.
+# The stamp hashes every input file, the value of each environment variable
+# that an input script reads as env(NAME), and the command line, in order.
+# Settings that a stage does not read can change without redoing it.
+names=$(for input in $inputs; do
+  case $input in
+    *.tcl) grep -o 'env([A-Z_0-9]*)' "$input" | sed 's/^env(\(.*\))$/\1/' || true ;;
+    *.sh) grep -o '\$[A-Z_][A-Z_0-9]*' "$input" | sed 's/^\$//' || true ;;
+  esac
+done | sort -u)
 stamp="$dir/stamp"
-current=$( (for input in $inputs; do sha256sum "$input"; done; echo "$*") | sha256sum | cut -d' ' -f1)
+current=$( (for input in $inputs; do sha256sum "$input"; done
+  for name in $names; do printf '%s=%s\n' "$name" "$(printenv "$name" || true)"; done
+  echo "$*") | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$current" ]; then
   echo "$dir: up to date"
   exit 0

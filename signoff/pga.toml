@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/pga/synth/pga.synth.v"
 odb = "build/pga/final/pga.odb"
-gds = "build/pga/final/pga.gds"
+gds = "build/pga/gds/pga.gds"
 
 [[mode]]
 name = "func"

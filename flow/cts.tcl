@@ -1,0 +1,139 @@
+# Clock tree, post-tree setup repair and hold repair at SS and FF
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage $::env(INPUT_DB)
+set_repair_dont_use
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree builder
+# The builder would put the ten macros on a tree of their own, clocked well
+# ahead of the registers. They are taken off the clock net here and hung on
+# the nearest leaf of the register tree once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne "clk"} {
+    error "[$inst getName]/clk is not on the clock net"
+  }
+  $iterm disconnect
+  lappend macro_pins $iterm
+}
+puts "macro clock pins taken off the tree: [llength $macro_pins]"
+
+# Tree
+# Clock wires are estimated on M5, where the tree is routed.
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+clock_tree_synthesis \
+  -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+# Leaf nets of the ungated tree
+# These are the nets below clk's buffers that reach flop clock pins directly,
+# so a macro hung there is clocked with its neighbouring flops.
+proc tree_leaves {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      # The builder's dummy loads are buffers with no output net.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[tree_leaves $output]
+      }
+    } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_distance {net point} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [pin_centre $iterm] x y
+      return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    }
+  }
+  return 1e12
+}
+
+set leaves [tree_leaves [$block findNet clk]]
+puts "leaf nets of the register tree: [llength $leaves]"
+if {![llength $leaves]} {
+  error "no leaf nets found under clk"
+}
+
+# SRAM clock pins on the nearest leaf
+foreach iterm $macro_pins {
+  set point [pin_centre $iterm]
+  set best ""
+  set best_distance 1e12
+  foreach net $leaves {
+    set distance [driver_distance $net $point]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+}
+
+# Constraints again
+# With the tree built, the SDC's port budgets count from the mean register
+# arrival and every clock is propagated.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+
+# Hold repair at both corners
+# scan_en is freed so that shift paths, which share the hold check but not
+# the period, get their hold buffers here as well.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_timing_summary [stage_path timing.txt]
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format end > [stage_path worst_endpoints.rpt]
+report_checks -path_delay max -fields {fanout capacitance slew} > [stage_path worst_path.rpt]
+report_checks -path_delay min -fields {fanout capacitance slew} > [stage_path worst_hold_path.rpt]
+report_design_area
+puts "vt mix: [vt_mix]"
+save_stage

@@ -1,0 +1,25 @@
+# Fill, final database, DEF, netlist and timing at the slow corner
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage $::env(INPUT_DB)
+
+# Every row is filled, so that the wells and rails run without a break.
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db [stage_path $::env(DESIGN).odb]
+write_def [stage_path $::env(DESIGN).def]
+write_verilog -remove_cells $::env(FILL_CELLS) [stage_path $::env(DESIGN).v]
+
+# Extracted timing
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef [stage_path $::env(DESIGN).spef]
+report_timing_summary [stage_path timing.txt]
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -fields {fanout capacitance slew} > [stage_path worst_path.rpt]
+report_checks -path_delay min -fields {fanout capacitance slew} > [stage_path worst_hold_path.rpt]

@@ -1,0 +1,43 @@
+# Global routing and repair on global-route parasitics
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage $::env(INPUT_DB)
+set_repair_dont_use
+
+# Layer capacity
+# M2 and M3 carry the cells' pin access, so the global router leaves them
+# more room than the layers above.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [stage_path congestion_first.rpt] -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on routed parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_path congestion.rpt]
+check_placement
+
+# Reports
+estimate_parasitics -global_routing
+report_timing_summary [stage_path timing.txt]
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format end > [stage_path worst_endpoints.rpt]
+report_checks -path_delay max -fields {fanout capacitance slew} > [stage_path worst_path.rpt]
+report_checks -path_delay min -fields {fanout capacitance slew} > [stage_path worst_hold_path.rpt]
+report_design_area
+puts "vt mix: [vt_mix]"
+save_stage
