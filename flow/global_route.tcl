@@ -20,15 +20,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on routed parasitics
-global_route -start_incremental
+# Incremental rerouting inside the repair stopped with GRT-0229 (an edge usage
+# of 65535 against a limit of 3400), so the repaired placement is routed again
+# in full instead.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file [stage_path congestion.rpt]
 check_placement
+global_route -congestion_iterations 50 -congestion_report_file [stage_path congestion.rpt] -verbose
 
 # Reports
 estimate_parasitics -global_routing
