@@ -8,10 +8,8 @@ if {![grt::have_routes]} {
   error "the database has no global routes"
 }
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+# The layer range comes from set_routing_layers in the stage start.
 detailed_route \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
   -output_drc [stage_path drc.rpt] \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
