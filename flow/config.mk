@@ -67,13 +67,16 @@ export PLACE_DENSITY = 0.62
 export SETUP_MARGIN_PS = 0
 
 # Clock tree
-# SLVT buffers keep the insertion delay of a tree over 13,000 flops under the
-# 350 ps cap. Clock wires are estimated on M5, where the tree is routed.
+# SLVT buffers shorten the insertion delay of a tree over 13,000 flops.
+# Clock wires are estimated on M5, where the tree is routed.
 export CLOCK_RC_LAYER = M5
+export CLOCK_PORT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_CLUSTER_SIZE = 20
-export CLOCK_CLUSTER_DIAMETER = 40
+export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_INSERTION_MAX_PS = 350
 export CLOCK_SKEW_MAX_PS = 80
 export HOLD_MARGIN_PS = 5

@@ -24,6 +24,32 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
+# Port buffer
+# The SDC's BUFx4 cannot drive the trunk, so a strong buffer at the pin
+# becomes the root of the tree.
+set port [$block findBTerm clk]
+set clock_net [$block findNet clk]
+set port_net [odb::dbNet_create $block clk_port]
+$port_net setSigType CLOCK
+$port connect $port_net
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)] clkbuf_port]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $clock_net
+set box [$port getBBox]
+$port_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin]
+$port_buffer setPlacementStatus PLACED
+
+# Clock gates
+# The gates drive their whole subtree, and the kit's smallest gate took 45 to
+# 75 ps to do it, so each takes the stronger cell of the same function.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # Tree
 # Clock wires are estimated on M5, where the tree is routed.
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
@@ -84,7 +110,11 @@ if {![llength $leaves]} {
   error "no leaf nets found under clk"
 }
 
-# SRAM clock pins on the nearest leaf
+# SRAM clock pins
+# An SRAM clock pin loads 25 fF, as much as fifty flops, so each gets a buffer
+# of its own, fed from the level above the nearest leaf. Hung on the leaf
+# itself, it made that leaf the latest of the tree.
+set count 0
 foreach iterm $macro_pins {
   set point [pin_centre $iterm]
   set best ""
@@ -96,9 +126,23 @@ foreach iterm $macro_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isOutputSignal]} {
+      set parent [[[$leaf_pin getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] clkbuf_macro_$count]
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/clk on [$net getName], fed from [$parent getName]"
+  incr count
 }
+detailed_placement
 
 # Constraints again
 # With the tree built, the SDC's port budgets count from the mean register

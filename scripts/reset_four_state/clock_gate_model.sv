@@ -32,3 +32,20 @@ module ICGx1_ASAP7_75t_R (
     end
 
 endmodule
+
+// The flow swaps the gates to a stronger cell of the same function.
+module ICGx4_ASAP7_75t_SL (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .GCLK(GCLK),
+    .CLK (CLK),
+    .ENA (ENA),
+    .SE  (SE)
+  );
+
+endmodule

@@ -17,3 +17,20 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// The flow swaps the gates to a stronger cell of the same function.
+module ICGx4_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK (CLK),
+    .ENA (ENA),
+    .SE  (SE),
+    .GCLK(GCLK)
+  );
+
+endmodule
