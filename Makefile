@@ -20,8 +20,10 @@ check-floorplan-selftest:
 # on every check in both modes and corners, then our own checks and their
 # self-tests. Every check runs even when an earlier one fails. A failing own
 # check is open when signoff/pending lists its key, as the command treats its
-# own pending rows, and fails the target otherwise.
+# own pending rows, and fails the target otherwise. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT = build/signoff/pga
+SIGNOFF_ARGS ?=
 FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 OWN_CHECKS = floorplan:check-final-floorplan clock_tree:check-clock-tree \
 	scan_flush:scan-flush reset_four_state:reset-four-state \
@@ -29,9 +31,9 @@ OWN_CHECKS = floorplan:check-final-floorplan clock_tree:check-clock-tree \
 
 .PHONY: signoff check-final-floorplan check-clock-tree scan-flush reset-four-state own-selftests
 
-signoff: handoff
+signoff: handoff routed-image
 	@status=0; \
-	signoff run signoff/pga.toml --out $(SIGNOFF_OUT) -j 6 || status=1; \
+	signoff run signoff/pga.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for entry in $(OWN_CHECKS); do \
 	  key=$${entry%%:*}; target=$${entry#*:}; \
 	  if $(MAKE) --no-print-directory $$target; then \

@@ -17,7 +17,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 OR_COMMON = flow/common.tcl $(SDC)
 stage_db = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
-.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route final gds handoff ci-flow placed-image
+.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route final gds handoff ci-flow placed-image routed-image
 
 setup:
 	@$(STAGE) $(BUILD_DIR)/setup design.json flow/setup.tcl $(RTL_FILES) -- $(YOSYS) flow/setup.tcl
@@ -96,5 +96,10 @@ ci-flow: global_place
 
 placed-image: place
 	@$(STAGE) $(BUILD_DIR)/image flow/image.tcl $(call stage_db,place) -- \
-		env INPUT_DB=$(call stage_db,place) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+		env INPUT_DB=$(call stage_db,place) IMAGE_NAME=placed_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 	@convert $(BUILD_DIR)/image/placed_full.png -resize 600x -colors 64 PNG8:doc/images/placed.png
+
+routed-image: final
+	@$(STAGE) $(BUILD_DIR)/routed_image flow/image.tcl $(BUILD_DIR)/final/$(DESIGN).odb -- \
+		env INPUT_DB=$(BUILD_DIR)/final/$(DESIGN).odb IMAGE_NAME=routed_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+	@convert $(BUILD_DIR)/routed_image/routed_full.png -resize 600x -colors 64 PNG8:doc/images/routed.png

@@ -1,4 +1,4 @@
-# Picture of the placed block, supply nets hidden
+# Picture of the block, supply nets hidden
 read_db $::env(INPUT_DB)
 save_image -width 1500 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file join $::env(STAGE_DIR) placed_full.png]
+  [file join $::env(STAGE_DIR) $::env(IMAGE_NAME)]
