@@ -85,6 +85,7 @@ export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS = 64
 
 # Final
-export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The rows carry the implant of their cells' Vt, so each Vt has its fillers.
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export PYTHON_EXE ?= /opt/eda/bin/python3
