@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 read_spef -corner $corner $::env(SPEF)
 
-write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
 }
