@@ -3,8 +3,9 @@ Runs
 
 Each row is a flow run that decided something; the sustained workload of the
 testbench has its own record. The records beside this file give
-the cause and the fix. Slack is at the slow corner with ideal clocks before
-the clock tree is built.
+the cause and the fix. Slack is at the slow corner, with ideal clocks before
+the clock tree is built and propagated clocks after it. Hold is at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +58,35 @@ the clock tree is built.
      - not measured
      - not run
      - 29,692
+   * - first full pass (record: first full pass)
+     - clock tree
+     - -26.7
+     - -0.109
+     - -6.6 ps
+     - 
+     - 
+     - 30,845
+   * - first full pass
+     - global routing
+     - -22.9
+     - -0.127
+     - -2.7 ps
+     - 0 (18.1% usage)
+     - 
+     - 30,880
+   * - first full pass
+     - detailed routing and sign-off
+     - -16.3
+     - -0.069
+     - -10.3 ps
+     - 0
+     - 1 router marker; drc passed
+     - CELLAREA
+   * - committed clock-tree stage (records: clock tree trials, first full pass)
+     - global routing
+     - -23.5
+     - -0.188
+     - -11.9 ps
+     - 0 (18.0% usage)
+     - not routed
+     - 30,868

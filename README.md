@@ -11,34 +11,56 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: not signed off.** The RTL, the testbench and the model agree bit for
-bit, and the flow reaches placement. Clock tree, routing and the full sign-off
-run are not built yet. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The block has been taken from RTL to GDS and
+through a whole sign-off run (runs: first full pass). The RTL, the testbench
+and the model agree bit for bit, and gate-level simulation of all twelve bench
+runs passes on the synthesised and the routed netlist. The routed block misses
+setup by 16 ps at SS and hold by 10 ps at FF, and misses the clock limits, the
+transition limit on 111 pins and the port-buffer rule. Every open item is
+listed in `signoff/pending` and below.
 
-![placed block](doc/images/placed.png)
+![routed block](doc/images/routed.png)
 
-The placed block after placement repair, from the committed flow with global
-placement that is not timing-driven (runs: first placement, second run): eight
-sample banks in two rows, the accumulator and phase memories between the south
-banks, input pins on the west edge, output pins on the east edge, and clock,
-reset, flags and scan pins on the south edge.
+The routed block (runs: first full pass): eight sample banks in two rows, the
+accumulator and phase memories between the south banks, input pins on the
+west edge, output pins on the east edge, and clock, reset, flags and scan pins
+on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
+Figures from the routed block are from the first full pass (commit 521bf06 on
+the branch first-pass), read by the sign-off command unless the run column
+names one of our own scripts.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Iteration time, four lanes | at most 27,000 cycles | 24,706 | bench `workload` (`signoff --only bench`) |
+| Iteration time, four lanes | at most 27,000 cycles | 24,706 | bench `workload` |
 | Read-to-write-back latency | at most 12 cycles | 12 | bench `workload` |
-| Bench runs matching the model | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed, 3 survivors listed | `signoff --only mutants` |
-| Synthesised cells | about 52,000 planned, 156,000 ceiling | 127,559 (not met) | runs: trial synthesis |
-| Setup slack at placement, SS, 5% OCV | about -45 ps or better | -22.8 ps, TNS -71 ps | runs: first placement, second run |
-| Clock period | 889 ps | 889 ps in the constraints | constraints/func.sdc |
-| Insertion delay, skew | 350 ps, 80 ps | not built | |
-| Static IR drop | 3% per rail | not built | |
-| SLVT share | at most 35% of cells | 31% | runs: first placement, second run |
-| Scan chains | 16, lengths within 5% | 16 of 808 or 809 flops | runs: first placement, second run |
-| Utilization | 46% at the start | 45.1% after placement repair | runs: first placement, second run |
+| Bench runs matching the model | 12 of 12 | 12 of 12, also on both netlists | signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | signoff coverage |
+| Mutants caught | 26 of 30 and 14 of 20 | 90% and 100%, 3 survivors listed | signoff mutants |
+| Synthesised cells | about 52,000 planned, 156,000 ceiling | 130,793 (plan not met) | signoff size |
+| Clock period | 889 ps | 889 ps | constraints/func.sdc |
+| Setup slack, SS, 5% OCV | 0 or better | -16.3 ps, 9 endpoints, TNS -69 ps (not met) | signoff slack |
+| Hold slack, FF | 0 or better | -10.3 ps, 32 scan endpoints, TNS -86 ps (not met) | signoff slack |
+| Insertion delay | at most 350 ps at SS | 323.8 to 410.0 ps (not met) | scripts/check_clock_tree.tcl |
+| Clock skew | at most 80 ps at SS | 86.2 ps (not met) | scripts/check_clock_tree.tcl |
+| Clock pin transition, TT | at most 60 ps | 91.2 ps on 72 pins (not met) | signoff clocks |
+| Static IR drop | 3% per rail | within the limit | signoff ir |
+| SLVT share | at most 35% of cells | 29.6% | runs: first full pass |
+| Scan chains | 16, lengths within 5% | 16 of 810 or 811 flops | scripts/scan_flush.sh |
+| Utilization | 46% at the start | 46% after routing | runs: first full pass |
+| DRC, LVS | no violation beyond a stock block's | both passed | signoff drc, lvs |
+
+## RTL freeze
+
+The RTL is frozen at commit ddd2b88, the last RTL change, which gave each step
+of the vectoring CORDIC a module of its own. The die is 235.44 x 293.76 um,
+and cells, taps and macros filled 45% of the core after placement repair (46%
+after the clock tree and routing). A later RTL change needs a reason from a
+report, a review or a failing test. The clock-tree report already gives one
+(runs: clock tree trials): the gate of `u_network` clocks 3,886 registers and
+sets the depth of the whole tree.
 
 ## Using it
 
@@ -48,9 +70,12 @@ Verilator, Icarus Verilog and Python 3 with numpy and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
+| `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
-| `make placed-image` | the layout picture above |
+| `make gds` | the clock tree, global and detailed routing, fill, the final database, netlist and SPEF, and the GDS |
+| `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, SS and FF timing models, netlist, SPEF and both SDC files |
+| `make signoff` | rebuilds the block to GDS from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners, then our own checks (floorplan and scan rules with utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset) and their self-tests; hours, outside CI |
+| `make placed-image`, `make routed-image` | the layout pictures |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `python3 model/focus_study.py` | the focusing figures of the model note |
 
@@ -64,28 +89,43 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog of the engine, one module a file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench cases and the floorplan check's bad input |
+| `tests/cases/` | generated bench cases and the bad inputs of our own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the Yosys and OpenROAD flow, stage by stage |
-| `scripts/` | the floorplan and scan rule check |
+| `scripts/` | our own checks and their self-tests: floorplan and scan rules, clock tree, scan flush, four-state reset |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, unit interfaces, verification plan, model note, design review |
 | `runs/` | the run table and the records of runs that decided something |
 
 ## Open items and known weaknesses
 
-Sign-off has not been run as a whole, because the flow stops at placement.
-`signoff/pending` lists every check that a whole run would fail, and the
-project's own checks that are not written yet (scan flush, four-state reset,
-insertion delay and skew). The other known weaknesses are:
+Each of these stands in `signoff/pending` with its figure.
 
-- The design has about 2.4 times the planned 52,000 cells. Most of them are the
+- Setup misses by 16.3 ps on 9 lane endpoints. The twiddle registers
+  (`c_im`, `c_re`) drive 26 fF through a scan flop of the smallest size with a
+  slew of 334 ps, because the repair's list of cells not to use holds every
+  scan flop, so none can be upsized.
+- Hold misses by 10.3 ps at FF on 32 scan paths from lane registers to
+  network registers, which the location-based stitching joins across two gated
+  clock domains that arrive 44 ps apart.
+- Transition is over 320 ps on 111 pins and capacitance over its limit on 2,
+  all in the network, and 47 ports reach logic with no buffer between.
+- The clock tree misses insertion delay and skew, and the leaf that the flow
+  hangs an SRAM clock pin on (25 fF) breaks the 60 ps clock transition limit.
+  The committed clock-tree stage now buffers each SRAM clock pin and reaches
+  73 ps of skew through global routing, but insertion stays near 390 ps.
+- The comparison of the final netlist with the RTL (signoff rtl) fails: 6,099
+  RTL registers find no partner, and the next states of 6,718 registers
+  differ from free start states. The cause is not proved. Gate-level
+  simulation of every bench run passes on the same netlist.
+- One M4 spacing marker of the router remains, between `acc_rdata[0]` and
+  the obstruction of `u_phase_ram`.
+- The design has about 2.5 times the planned 52,000 cells. Most of them are the
   XOR and XNOR gates of the lane multipliers, the sixteen squarers of the peak
-  search and the CORDIC adders (runs: trial synthesis).
-- The placed slack of -22.8 ps comes from global placement that is not
-  timing-driven. The committed flow's default, timing-driven global
-  placement, takes 74 minutes at four threads and has been run only with the
-  earlier ABC script (-47.2 ps). Five CORDIC endpoints still fail.
+  search and the CORDIC adders (runs: trial synthesis), and hold repair at the
+  SRAM pins adds 9,800 buffers.
+- Detailed routing takes 74 minutes at twelve threads and peaks at 47 GB, so
+  a second one cannot run beside the sign-off run on this machine.
 - CI takes about 32 minutes, against an aim of 20, mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench: bit 4 of the latency timestamp (the
@@ -104,5 +144,8 @@ insertion delay and skew). The other known weaknesses are:
   iteration limit. Iterations past the third add noise in the model study.
 - A late phasor set during the correction multiply stalls the sequencer for
   11 cycles. No bench run reaches that stall in mid-correction.
-- The shift mode gets no hold repair in the flow yet, and the chains have not
-  been shifted in simulation.
+- The four-state reset check counts `m_axis_tlast` and `m_axis_tuser` only
+  while `m_axis_tvalid` is high, because they share the unreset output data
+  register. They are unknown while the engine is idle after reset.
+- SRAM timing and power rest on the kit's typical-only views and are
+  estimates.
