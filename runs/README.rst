@@ -81,7 +81,7 @@ corner.
      - -10.3 ps
      - 0
      - 1 router marker; drc passed
-     - CELLAREA
+     - 18,270 in cells and 12,289 in macros (sign-off's figures)
    * - committed clock-tree stage (records: clock tree trials, first full pass)
      - global routing
      - -23.5

@@ -61,7 +61,7 @@ placement (-22.8 ps), no longer appears: with each step in a module of its own
 its adders are mapped for delay, for 3,234 more cells. Clock-tree synthesis
 added 793 buffers and hold repair 9,804 buffers, most of them on the SRAM data
 and address pins, whose hold requirement is 50 ps. Global routing had no
-overflow, with 18.1% of the resources used (M2 31.7%, M3 30.7%, M7 4.7%).
+overflow, with 18.1% of the resources used (M2 31.8%, M3 30.9%, M7 4.8%).
 
 Detailed routing took 74 minutes and peaked at 47 GB, nearly the machine's
 48 GB. It converged from 32,040 violations after the first iteration to one,
@@ -101,7 +101,12 @@ Sign-off run
 ------------
 
 The whole run (``signoff run signoff/pga.toml --record``, four jobs) took
-about an hour and a half. Its verdicts on the routed block:
+80 minutes, most of it in the router's checker (``routing``, 4,774 s). It
+ended in SIGNOFF FAIL, because the pending list of that commit still held
+rows for checks that had not run before and now passed, and the command fails
+a row under which nothing fails. Those rows were removed after the run. The
+checks that fail on the block itself are rtl, routing, slack, clocks and
+electrical, each with a row. Its verdicts on the routed block:
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +169,103 @@ Next fixes, in order: keep flop names through synthesis (``splitnets`` and
 the ports; stitch chains within a clock-gate domain; carry the buffered SRAM
 clock pins of the committed clock-tree stage through routing; then an ECO on
 the routed database for the remaining hold, transition and routing markers.
+
+Own checks
+----------
+
+``make signoff`` then ran our own checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan flush
+     - passed: 16 chains of 810 or 811 flops shifted in Verilator
+   * - four-state reset
+     - passed at 2 and 40 cycles of reset; ``s_axis_tready`` rises 3 cycles
+       after release
+   * - clock tree
+     - failed: insertion 305.7 to 390.8 ps (mean 336.3), skew 85.1 ps
+   * - floorplan and scan rules
+     - failed on utilization (93.8%), because the check counted the filler
+       cells. With fillers left out (the fix that followed) the same database
+       passes every rule: 46.2%, SLVT 29.6% of 143,645 cells, chains of 810
+       or 811 flops
+
+The clock arrival at each port register group, late, at SS with the
+extracted parasitics (``scripts/check_clock_tree.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+   * - s_axis inputs
+     - capturing
+     - 186
+     - 321.2
+     - 342.0
+     - 351.2
+   * - s_axis_tready
+     - launching
+     - 1
+     - 323.1
+     - 323.1
+     - 323.1
+   * - m_axis outputs
+     - launching
+     - 131
+     - 346.3
+     - 353.9
+     - 362.1
+   * - m_axis_tready
+     - capturing
+     - 144
+     - 342.6
+     - 353.1
+     - 362.1
+   * - done, error
+     - launching
+     - 2
+     - 324.0
+     - 333.9
+     - 343.8
+   * - rst_n
+     - capturing
+     - 1
+     - 329.8
+     - 329.8
+     - 329.8
+   * - scan_in
+     - capturing
+     - 16
+     - 316.6
+     - 334.3
+     - 342.6
+   * - scan_out
+     - launching
+     - 16
+     - 314.9
+     - 333.2
+     - 344.7
+
+The sign-off command reads the mean register arrival as 313 ps at SS and the
+registers on port paths within 23 ps of it, inside its 30 ps rule.
+
+Congestion at global routing, after repair (no overflow on any layer):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)
+   M2             1001986        319004           31.84%
+   M3             1813308        560955           30.94%
+   M4             1688547        236013           13.98%
+   M5             1787499        249669           13.97%
+   M6             1286372        193576           15.05%
+   M7             1380932         65777            4.76%
+   Total          8958644       1624994           18.14%

@@ -69,11 +69,15 @@ proc box_list {box} {
 }
 
 # Utilization: cells, taps and macros over the core
+# Filler cells of a finished block are left out, as they fill every row.
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -296,12 +300,13 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-# Vt mix: SLVT on at most SLVT_MAX_PCT of the cells, taps left out
+# Vt mix: SLVT on at most SLVT_MAX_PCT of the cells, taps and fillers left out
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]
+      || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   incr cells

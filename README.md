@@ -43,13 +43,13 @@ names one of our own scripts.
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
 | Setup slack, SS, 5% OCV | 0 or better | -16.3 ps, 9 endpoints, TNS -69 ps (not met) | signoff slack |
 | Hold slack, FF | 0 or better | -10.3 ps, 32 scan endpoints, TNS -86 ps (not met) | signoff slack |
-| Insertion delay | at most 350 ps at SS | 323.8 to 410.0 ps (not met) | scripts/check_clock_tree.tcl |
-| Clock skew | at most 80 ps at SS | 86.2 ps (not met) | scripts/check_clock_tree.tcl |
+| Insertion delay | at most 350 ps at SS | up to 390.8 ps extracted, mean 313 ps (not met) | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock skew | at most 80 ps at SS | 85.1 ps over all sinks (not met); 74.5 ps by the sign-off command's measure | scripts/check_clock_tree.tcl, signoff clocks |
 | Clock pin transition, TT | at most 60 ps | 91.2 ps on 72 pins (not met) | signoff clocks |
-| Static IR drop | 3% per rail | within the limit | signoff ir |
+| Static IR drop | 3% per rail | 1.8% (12.7 mV) at 107.7 mW | signoff ir, power |
 | SLVT share | at most 35% of cells | 29.6% | runs: first full pass |
 | Scan chains | 16, lengths within 5% | 16 of 810 or 811 flops | scripts/scan_flush.sh |
-| Utilization | 46% at the start | 46% after routing | runs: first full pass |
+| Utilization | 46% at the start | 46.2% after routing | signoff placement |
 | DRC, LVS | no violation beyond a stock block's | both passed | signoff drc, lvs |
 
 ## RTL freeze
