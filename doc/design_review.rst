@@ -116,7 +116,7 @@ covers it.
      - No change to the limits. ``cells`` is a ceiling. The sign-off latency
        and skew figures leave out the SRAM clock pins, so the flow's own
        clock script measures both against 350 ps and 80 ps.
-     - clock script in ``make signoff`` (not built yet)
+     - clock script in ``make signoff``; first full pass: 390.8 ps and 85.1 ps, both missed
    * - 14
      - A focused band-limited point at sample 100.25 is centred at 128.25.
        Each in-band pair gives -64 and the band-edge pair +16,320, so the

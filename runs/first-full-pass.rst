@@ -173,7 +173,9 @@ the routed database for the remaining hold, transition and routing markers.
 Own checks
 ----------
 
-``make signoff`` then ran our own checks on the final database:
+``make signoff`` then ran our own checks on the final database and every
+self-test (all self-tests passed), and ended with exit status 1: the sign-off
+verdict was FAIL and the floorplan check failed without a pending row.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,12 @@ and the model agree bit for bit, and gate-level simulation of all twelve bench
 runs passes on the synthesised and the routed netlist. The routed block misses
 setup by 16 ps at SS and hold by 10 ps at FF, and misses the clock limits, the
 transition limit on 111 pins and the port-buffer rule. Every open item is
-listed in `signoff/pending` and below.
+listed in `signoff/pending` and below. The first pass was built with `make
+signoff` in a clean checkout of its commit; where a stage failed, the fix was
+committed and the run resumed from that stage, so no uninterrupted run of
+`make signoff` has been made yet. The clock-tree stage on main is newer than
+the first pass (runs: clock tree trials) and has been run only through global
+routing.
 
 ![routed block](doc/images/routed.png)
 
@@ -43,11 +48,11 @@ names one of our own scripts.
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
 | Setup slack, SS, 5% OCV | 0 or better | -16.3 ps, 9 endpoints, TNS -69 ps (not met) | signoff slack |
 | Hold slack, FF | 0 or better | -10.3 ps, 32 scan endpoints, TNS -86 ps (not met) | signoff slack |
-| Insertion delay | at most 350 ps at SS | up to 390.8 ps extracted, mean 313 ps (not met) | scripts/check_clock_tree.tcl, signoff clocks |
+| Insertion delay | at most 350 ps at SS | 305.7 to 390.8 ps, mean 336.3 ps, extracted (not met); mean register arrival 313 ps by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
 | Clock skew | at most 80 ps at SS | 85.1 ps over all sinks (not met); 74.5 ps by the sign-off command's measure | scripts/check_clock_tree.tcl, signoff clocks |
 | Clock pin transition, TT | at most 60 ps | 91.2 ps on 72 pins (not met) | signoff clocks |
 | Static IR drop | 3% per rail | 1.8% (12.7 mV) at 107.7 mW | signoff ir, power |
-| SLVT share | at most 35% of cells | 29.6% | runs: first full pass |
+| SLVT share | at most 35% of cells | 29.6% of 143,645 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 or 811 flops | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 46.2% after routing | signoff placement |
 | DRC, LVS | no violation beyond a stock block's | both passed | signoff drc, lvs |
@@ -126,7 +131,7 @@ Each of these stands in `signoff/pending` with its figure.
   SRAM pins adds 9,800 buffers.
 - Detailed routing takes 74 minutes at twelve threads and peaks at 47 GB, so
   a second one cannot run beside the sign-off run on this machine.
-- CI takes about 32 minutes, against an aim of 20, mostly in mutants,
+- CI takes about 23 minutes from a clean clone, against an aim of 20, mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench: bit 4 of the latency timestamp (the
   pipeline never holds an operation for 16 cycles, so no test reaches it), the
