@@ -77,8 +77,15 @@ export CAP_MARGIN_PCT = 10
 
 # Clock tree
 # SLVT buffers shorten the insertion delay of a tree over 13,000 flops.
-# Clock wires are estimated on M5, where the tree is routed.
-export CLOCK_RC_LAYER = M5
+# Clock wires are estimated with the resistance and capacitance per micron
+# that the second full pass's extracted tree gave over its 76 nets longer than
+# 60 um: 26.8 ohm and 0.152 fF per routed micron, with 16% more routed length
+# than the placement estimate, so 31.1 ohm and 0.176 fF per estimated micron.
+# M5's 19.3 ohm and 0.172 fF, used until then, had left lane 0's longest
+# branch at half its extracted delay, and the routed skew at 141.6 ps against
+# 79.2 ps estimated. scripts/clock_wire_rc.py computes these figures.
+export CLOCK_WIRE_RES = 0.0311
+export CLOCK_WIRE_CAP = 0.176
 export CLOCK_PORT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -96,6 +103,9 @@ export HOLD_MARGIN_PS = 10
 # Routing
 # Signals stay on M2 to M7 and the clock on M5 to M7; M8 and M9 carry power.
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# Global routing repairs and routes again this many times (flow/global_route.tcl):
+# a second round read worse setup and hold than the first in the trials.
+export ROUTE_REPAIR_ROUNDS = 1
 export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS = 64
 # The ECO trial routes with six threads.

@@ -55,8 +55,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Tree
-# Clock wires are estimated on M5, where the tree is routed.
-set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+# Clock wires are estimated with the resistance and capacitance per micron
+# that the extraction gave the routed tree's long nets (CLOCK_WIRE_RES,
+# CLOCK_WIRE_CAP in flow/config.mk).
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 clock_tree_synthesis \
   -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -buf_list $::env(CLOCK_BUFFERS) \
@@ -147,6 +149,92 @@ foreach iterm $macro_pins {
   incr count
 }
 detailed_placement
+
+# Registers on branch nets
+# The builder leaves the odd register on a net that drives the next level of
+# the tree. In the second full pass u_sequencer/issue[39] hung on such a net,
+# 105 um below its driver, and broke the clock transition limit. Each such
+# register moves to the nearest leaf net of its own clock domain, the ungated
+# tree or one clock gate's. A branch net drives two tree buffers or more; a
+# leaf that feeds one buffer besides its registers stays as it is.
+proc is_register {master} {
+  set name [$master getName]
+  return [expr {[string match *DFF* $name] || [string match SDF* $name] || [string match DLL* $name]}]
+}
+
+proc is_tree_buffer {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm Y] getNet] ne "NULL"}]
+}
+
+# Nets of one domain's tree, from its root net down through buffers
+proc domain_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer $iterm]} {
+      lappend nets {*}[domain_nets [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $nets
+}
+
+set domain_roots [list $clock_net]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend domain_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+set moved 0
+foreach root $domain_roots {
+  set branch_registers {}
+  set domain_leaves {}
+  foreach net [domain_nets $root] {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_tree_buffer $iterm]} {
+        incr buffers
+      } elseif {[is_register [[$iterm getInst] getMaster]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers >= 2} {
+      lappend branch_registers {*}$registers
+    } elseif {[llength $registers]} {
+      lappend domain_leaves $net
+    }
+  }
+  if {![llength $branch_registers]} {
+    continue
+  }
+  if {![llength $domain_leaves]} {
+    error "registers on branch nets below [$root getName], and no leaf net to move them to"
+  }
+  foreach iterm $branch_registers {
+    set point [pin_centre $iterm]
+    set best ""
+    set best_distance 1e12
+    foreach net $domain_leaves {
+      set distance [driver_distance $net $point]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $best
+    puts "[[$iterm getInst] getName] moved from $from to [$best getName], [format %.1f [microns $best_distance]] um from its driver"
+    incr moved
+  }
+}
+puts "registers moved off branch nets: $moved"
 
 # Constraints again
 # With the tree built, the SDC's port budgets count from the mean register

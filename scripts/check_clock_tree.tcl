@@ -201,10 +201,11 @@ if {$spef_file ne "none"} {
   read_spef $spef_file
   set parasitics "SPEF $spef_file"
 } else {
-  set clock_layer [setting CLOCK_RC_LAYER]
-  set_wire_rc -clock -layer $clock_layer
+  set wire_res [setting CLOCK_WIRE_RES]
+  set wire_cap [setting CLOCK_WIRE_CAP]
+  set_wire_rc -clock -resistance $wire_res -capacitance $wire_cap
   estimate_parasitics -placement
-  set parasitics "placement estimate, clock wires on $clock_layer"
+  set parasitics "placement estimate, clock wires at $wire_res kohm and $wire_cap fF per um"
 }
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
