@@ -146,3 +146,44 @@ corner.
      - 
      - not routed
      - 
+   * - clock tree and routing trials, trial 1, run C's placement (record:
+       clock tree and routing trials)
+     - clock tree
+     - -2.1
+     - -0.004
+     - +2.6 ps
+     - 
+     - 
+     - 30,657
+   * - trial 1
+     - global routing, two rounds of repair
+     - -77.7
+     - -0.525
+     - +0.9 ps
+     - 0 (18.65% usage)
+     - 
+     - 30,726
+   * - trial 1
+     - final, extracted (flow's reading)
+     - -96.3
+     - -0.648
+     - -4.0 ps
+     - 0
+     - 1 router marker
+     - 
+   * - trial 2, clusters of 10
+     - clock tree
+     - -3.9
+     - -0.008
+     - +3.2 ps
+     - 
+     - 
+     - 30,912
+   * - trial 2
+     - global routing, two rounds of repair
+     - -77.0
+     - -0.693
+     - -16.6 ps
+     - 0 (18.96% usage)
+     - not routed
+     - 30,960

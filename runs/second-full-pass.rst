@@ -360,6 +360,9 @@ placement gave the same tree to the picosecond (insertion 306.9 to 386.1 ps,
 so that no gate drives more than about a thousand registers, and so shortening
 its subtree, is the next change. It is an RTL change after freeze, and this
 report is its reason.
+A later reading of run C's database, domain by domain, places the spread
+inside the domains and not between the network and the lanes, and the split
+was not made (runs: clock tree and routing trials).
 
 Sign-off run
 ~~~~~~~~~~~~

@@ -28,8 +28,16 @@ bench runs passes on both netlists. The routed block misses setup by 120 ps
 at SS and hold by 15 ps at FF, both through the spread of clock arrival
 between and inside the gated domains, and 48 network pins exceed the 320 ps
 transition limit. Every open item is listed in `signoff/pending` and below.
-Main differs from run C only in the bench (a second patch in the `peaks`
-case), the scan flush self-test, the pending list and the documents.
+Main differs from run C in the bench (a second patch in the `peaks`
+case), the scan flush self-test, the pending list, the documents, and two
+flow changes made after it and not yet through a full run: the tree stage
+moves registers that the builder leaves on branch nets onto leaf nets (the
+cause of the clock pin miss), and clock wires are estimated at the
+resistance that run C's extracted tree showed. A trial of the new tree stage
+from run C's placement through routing (runs: clock tree and routing
+trials, trial 1) read -96.3 ps of setup and -4.0 ps of hold at the final
+stage, against -120.5 and -15.2 in run C; its worst path now lies inside
+lane 0, behind a chain of synthesis buffers.
 
 ![routed block](doc/images/routed.png)
 
@@ -70,11 +78,13 @@ The RTL is frozen at commit ddd2b88, the last RTL change, which gave each step
 of the vectoring CORDIC a module of its own. The die is 235.44 x 293.76 um,
 and cells, taps and macros filled 45% of the core after placement repair (46%
 after the clock tree and routing). A later RTL change needs a reason from a
-report, a review or a failing test. The clock-tree reports give one (runs:
-clock tree trials, second full pass). The single gate of `u_network` clocks
-about 3,900 registers, its leaves arrive up to 116 ps after those of the
-lanes, and that spread causes the setup and hold misses of the routed block.
-Splitting that gate is the next RTL change.
+report, a review or a failing test. The second full pass's record took the
+single gate of `u_network`, which clocks about 3,900 registers, for the
+cause of the routed block's clock spread, and named splitting it as the next
+RTL change. Read domain by domain on run C's extracted database, the
+network's mean arrival is within 10 ps of the ungated tree's; the spread lies
+inside the domains, worst on one long branch of lane 0, so no RTL change
+follows (runs: clock tree and routing trials).
 
 ## Using it
 
@@ -118,20 +128,29 @@ Each of these stands in `signoff/pending` with its figure, from run C of the
 second full pass unless another run is named.
 
 - Setup misses by 120.5 ps at SS on 54 endpoints. The worst path runs from
-  the network (`lane_b`) into lane 3, and the network's gated leaves arrive
-  116 ps after the lane's. Through global routing the same paths missed by
-  11 ps in run A and 89 ps in run C, so the spread between the gated domains,
-  not the logic, decides them.
+  the network (`lane_b`) into lane 3, between a late network leaf and an
+  early lane leaf. Read domain by domain, the spread lies inside the gated
+  domains, worst on one long branch of lane 0 whose routed delay is twice
+  the estimate, not between them (runs: clock tree and routing trials).
+  Through global routing the same paths missed by 11 ps in run A and 89 ps
+  in run C; a full reroute moves them by tens of picoseconds. Synthesis
+  buffer chains on the multipliers' operand bits take up to 288 ps of the
+  worst path in the trial.
 - Hold misses by 15.2 ps at FF on 319 endpoints, scan connections inside the
   network's domain whose leaves arrive up to 72 ps apart.
 - Transition is over 320 ps on 48 network pins at SS, worst 404 ps.
 - One register (`u_sequencer/issue[39]`) hangs on a branch net of the clock
   tree, about 105 um above its driver, and its clock pin sees 117.6 ps of
-  transition at TT, against 60.
+  transition at TT, against 60. The tree stage now moves such registers to a
+  leaf net (commit 0a2ecd0); the sign-off command has not yet read a tree
+  built so.
 - The clock tree misses insertion delay (303.5 to 445.1 ps against 350) and
   skew (141.6 ps against 80) at SS with extracted parasitics. On placement
   parasitics the same tree read 306.9 to 386.1 ps and 79.2 ps. A tree built
-  with `-balance_levels` was the same to the picosecond.
+  with `-balance_levels` was the same to the picosecond, and neither the
+  clock wire setting nor `-distance_between_buffers 40` changes the builder's
+  topology. Trial 1 of the new tree stage read 292.0 to 404.8 ps and
+  112.8 ps once routed (runs: clock tree and routing trials).
 - One M4 spacing marker of the router remains, between `acc_rdata[0]` and
   the obstruction of `u_phase_ram`, in every pass so far.
 - The design has about 2.5 times the planned 52,000 cells. Most of them are the
