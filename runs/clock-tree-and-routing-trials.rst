@@ -222,6 +222,16 @@ stage. Its figures, beside run C's:
      - 314.3 to 445.1
      - up to 404.8
 
+The sign-off command's timing checks (``--only slack,clocks,electrical``,
+so no sign-off) read trial 1's database the same way: setup -96.3 ps at SS
+on 30 of 27,130 endpoints (TNS -0.648 ns), hold -4.0 ps at FF on 2 endpoints
+in both modes, hold met at TT, and 40 pins over the 320 ps transition limit
+at SS, worst 362.8 ps, all in the network (run C: 48 pins, worst 404 ps).
+The clocks check passed all its items, the clock pin transition included;
+its one failure was the pending row of that miss, which had nothing left to
+fail. That run's verdict was SIGNOFF FAIL on that row alone, with slack and
+electrical open.
+
 The worst setup path is trial 1's path at global routing, inside lane 0. Its
 data path spends 288 ps in five buffers that synthesis put on the fanout of
 ``x_re[9]``, a multiplier operand bit, before the multiplier's 450 ps:

@@ -65,7 +65,7 @@ own scripts.
 | Hold slack, FF | 0 or better | -15.2 ps, 319 endpoints, TNS -1.79 ns (not met); -3.6 ps on 8 at TT | signoff slack |
 | Insertion delay | at most 350 ps at SS | 303.5 to 445.1 ps, mean 352.0 ps, extracted (not met); port registers at 327.1 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
 | Clock skew | at most 80 ps at SS | 141.6 ps over all sinks (not met); 28.9 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock pin transition, TT | at most 60 ps | 117.6 ps on 1 of 12,960 pins (not met) | signoff clocks |
+| Clock pin transition, TT | at most 60 ps | 117.6 ps on 1 of 12,960 pins (not met); met on trial 1 of the clock tree and routing trials, not a full run | signoff clocks |
 | Static IR drop | 3% per rail | 2.3% (16.3 mV) on VDD, 1.4% on VSS, at 113.1 mW (estimate: SRAM power from typical views) | signoff ir, power |
 | SLVT share | at most 35% of cells | 30.1% of 140,249 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 flops, flushed in shift mode | scripts/scan_flush.sh |
@@ -125,7 +125,8 @@ content of its inputs changes.
 ## Open items and known weaknesses
 
 Each of these stands in `signoff/pending` with its figure, from run C of the
-second full pass unless another run is named.
+second full pass unless another run is named, except the clock pin
+transition, which the flow has since mended.
 
 - Setup misses by 120.5 ps at SS on 54 endpoints. The worst path runs from
   the network (`lane_b`) into lane 3, between a late network leaf and an
@@ -142,8 +143,10 @@ second full pass unless another run is named.
 - One register (`u_sequencer/issue[39]`) hangs on a branch net of the clock
   tree, about 105 um above its driver, and its clock pin sees 117.6 ps of
   transition at TT, against 60. The tree stage now moves such registers to a
-  leaf net (commit 0a2ecd0); the sign-off command has not yet read a tree
-  built so.
+  leaf net (commit 0a2ecd0), and the sign-off command's clocks check passed
+  every item on the trial built so (runs: clock tree and routing trials,
+  trial 1), so this item has no pending row any more; no full run has
+  confirmed it.
 - The clock tree misses insertion delay (303.5 to 445.1 ps against 350) and
   skew (141.6 ps against 80) at SS with extracted parasitics. On placement
   parasitics the same tree read 306.9 to 386.1 ps and 79.2 ps. A tree built
