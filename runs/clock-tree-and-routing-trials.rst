@@ -234,7 +234,7 @@ electrical open.
 
 The worst setup path is trial 1's path at global routing, inside lane 0. Its
 data path spends 288 ps in five buffers that synthesis put on the fanout of
-``x_re[9]``, a multiplier operand bit, before the multiplier's 450 ps:
+``x_re[9]``, a multiplier operand bit, ahead of 487 ps of logic:
 
 .. code-block:: text
 
