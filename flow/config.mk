@@ -107,7 +107,10 @@ export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # a second round read worse setup and hold than the first in the trials.
 export ROUTE_REPAIR_ROUNDS = 1
 export ROUTE_THREADS ?= 12
-export ROUTE_ITERATIONS = 64
+# The router's last marker, against u_phase_ram's obstruction, stood alone
+# from the seventh iteration on in run C and trial 1, and the further
+# iterations took ten minutes without moving it: 16 iterations leave margin.
+export ROUTE_ITERATIONS = 16
 # The ECO trial routes with six threads.
 export ECO_ROUTE_THREADS ?= 6
 
