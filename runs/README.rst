@@ -187,3 +187,35 @@ corner.
      - 0 (18.96% usage)
      - not routed
      - 30,960
+   * - third full pass, run D (record: third full pass)
+     - clock tree
+     - -3.2
+     - -0.015
+     - -0.4 ps
+     - 
+     - 
+     - 30,671
+   * - third full pass, run D
+     - global routing
+     - -48.3
+     - -0.927
+     - -11.8 ps
+     - 0 (18.5% usage)
+     - 
+     - 30,737
+   * - third full pass, run D
+     - final, extracted (flow's reading)
+     - -66.7
+     - -1.038
+     - -22.5 ps
+     - 0
+     - 1 router marker
+     - 
+   * - synthesis buffers removed (record: third full pass)
+     - global routing
+     - -106.1
+     - -4.559
+     - -6.0 ps
+     - 0 (16.6% usage)
+     - not routed
+     - 30,617

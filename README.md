@@ -12,44 +12,31 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 256x32 phase memory.
 
 **Status: not signed off.** One uninterrupted run of `make signoff` from a
-clean checkout of commit d859bf9 (runs: second full pass, run C) took the
+clean checkout of commit 993dbad (runs: third full pass, run D) took the
 block from RTL to GDS and through every check of the sign-off command and our
-own checks. Its verdict was SIGNOFF FAIL, and `make` ended with status 2.
-The command failed the clock pin transition check on one pin, whose row had
-been dropped from the pending list ahead of the run, and the self-test of
-the scan flush check could not build its bad netlist, because the scan
-enable now reaches the flops through buffers. The row is back in the list,
-and the self-test, mended after the run, rejects both bad netlists made from
-run C's database. Every other failing check had its row, and the floorplan,
-scan flush and four-state reset checks passed. The RTL, the testbench and the model
-agree bit for bit, the routed netlist passes sign-off's comparison with the
-RTL and with the synthesised netlist, and gate-level simulation of all twelve
-bench runs passes on both netlists. The routed block misses setup by 120 ps
-at SS and hold by 15 ps at FF, both through the spread of clock arrival
-between and inside the gated domains, and 48 network pins exceed the 320 ps
-transition limit. Every open item is listed in `signoff/pending` and below.
-Main differs from run C in the bench (a second patch in the `peaks`
-case), the scan flush self-test, the pending list, the documents, and two
-flow changes made after it and not yet through a full run: the tree stage
-moves registers that the builder leaves on branch nets onto leaf nets (the
-cause of the clock pin miss), and clock wires are estimated at the
-resistance that run C's extracted tree showed. A trial of the new tree stage
-from run C's placement through routing (runs: clock tree and routing
-trials, trial 1) read -96.3 ps of setup and -4.0 ps of hold at the final
-stage, against -120.5 and -15.2 in run C; its worst path now lies inside
-lane 0, behind a chain of synthesis buffers.
+own checks in 3 hours 12 minutes. Its verdict was SIGNOFF OPEN, with slack,
+electrical and routing open, and `make` ended with status 0: every failing
+check, the command's and our own, has its row in `signoff/pending`. The
+RTL, the testbench and the model agree bit for bit, the routed netlist passes
+sign-off's comparison with the RTL and with the synthesised netlist, gate-level
+simulation of all twelve bench runs passes on both netlists, and the clock
+checks, the floorplan, scan flush and four-state reset checks pass. The
+routed block misses setup by 66.7 ps at SS and hold by 22.5 ps at FF, both
+between gated clock domains whose leaves arrive up to 101 ps apart, and
+36 network pins exceed the 320 ps transition limit. Every open item is listed
+in `signoff/pending` and below.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: second full pass, run C): eight sample banks in two rows, the
+The routed block (runs: third full pass, run D): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
-Figures from the routed block are from run C of the second full pass (commit
-d859bf9), read by the sign-off command unless the run column names one of our
+Figures from the routed block are from run D of the third full pass (commit
+993dbad), read by the sign-off command unless the run column names one of our
 own scripts.
 
 | Target | Limit | Measured | Run |
@@ -61,13 +48,13 @@ own scripts.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20, 3 survivors listed | signoff mutants |
 | Synthesised cells | about 52,000 planned, 156,000 ceiling | 130,416 (plan not met) | signoff size |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
-| Setup slack, SS, 5% OCV | 0 or better | -120.5 ps, 54 endpoints, TNS -1.316 ns (not met) | signoff slack |
-| Hold slack, FF | 0 or better | -15.2 ps, 319 endpoints, TNS -1.79 ns (not met); -3.6 ps on 8 at TT | signoff slack |
-| Insertion delay | at most 350 ps at SS | 303.5 to 445.1 ps, mean 352.0 ps, extracted (not met); port registers at 327.1 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock skew | at most 80 ps at SS | 141.6 ps over all sinks (not met); 28.9 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock pin transition, TT | at most 60 ps | 117.6 ps on 1 of 12,960 pins (not met); met on trial 1 of the clock tree and routing trials, not a full run | signoff clocks |
-| Static IR drop | 3% per rail | 2.3% (16.3 mV) on VDD, 1.4% on VSS, at 113.1 mW (estimate: SRAM power from typical views) | signoff ir, power |
-| SLVT share | at most 35% of cells | 30.1% of 140,249 cells | scripts/check_floorplan.tcl |
+| Setup slack, SS, 5% OCV | 0 or better | -66.7 ps, 42 endpoints, TNS -1.038 ns (not met) | signoff slack |
+| Hold slack, FF | 0 or better | -22.5 ps, 177 endpoints, TNS -0.462 ns (not met); -12.0 ps on 2 at TT | signoff slack |
+| Insertion delay | at most 350 ps at SS | 300.8 to 399.3 ps, mean 348.1 ps, extracted (not met); port registers at 323.5 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock skew | at most 80 ps at SS | 98.6 ps over all sinks (not met); 25.3 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock pin transition, TT | at most 60 ps | 41.7 ps, 12,960 pins | signoff clocks |
+| Static IR drop | 3% per rail | 2.19% (15.3 mV) on VDD, 1.40% on VSS, at 113.0 mW (estimate: SRAM power from typical views) | signoff ir, power |
+| SLVT share | at most 35% of cells | 29.9% of 141,104 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 flops, flushed in shift mode | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 45.9% after routing | signoff placement |
 | DRC, LVS | no violation beyond a stock block's | both passed; one router marker stays open under signoff routing | signoff drc, lvs, routing |
@@ -124,48 +111,40 @@ content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run C of the
-second full pass unless another run is named, except the clock pin
-transition, which the flow has since mended.
+Each of these stands in `signoff/pending` with its figure, from run D of the
+third full pass unless another run is named.
 
-- Setup misses by 120.5 ps at SS on 54 endpoints. The worst path runs from
-  the network (`lane_b`) into lane 3, between a late network leaf and an
-  early lane leaf. Read domain by domain, the spread lies inside the gated
-  domains, worst on one long branch of lane 0 whose routed delay is twice
-  the estimate, not between them (runs: clock tree and routing trials).
-  Through global routing the same paths missed by 11 ps in run A and 89 ps
-  in run C; a full reroute moves them by tens of picoseconds. Synthesis
-  buffer chains on the multipliers' operand bits take up to 288 ps of the
-  worst path in the trial.
-- Hold misses by 15.2 ps at FF on 319 endpoints, scan connections inside the
-  network's domain whose leaves arrive up to 72 ps apart.
-- Transition is over 320 ps on 48 network pins at SS, worst 404 ps.
-- One register (`u_sequencer/issue[39]`) hangs on a branch net of the clock
-  tree, about 105 um above its driver, and its clock pin sees 117.6 ps of
-  transition at TT, against 60. The tree stage now moves such registers to a
-  leaf net (commit 0a2ecd0), and the sign-off command's clocks check passed
-  every item on the trial built so (runs: clock tree and routing trials,
-  trial 1), so this item has no pending row any more; no full run has
-  confirmed it.
-- The clock tree misses insertion delay (303.5 to 445.1 ps against 350) and
-  skew (141.6 ps against 80) at SS with extracted parasitics. On placement
-  parasitics the same tree read 306.9 to 386.1 ps and 79.2 ps. A tree built
-  with `-balance_levels` was the same to the picosecond, and neither the
-  clock wire setting nor `-distance_between_buffers 40` changes the builder's
-  topology. Trial 1 of the new tree stage read 292.0 to 404.8 ps and
-  112.8 ps once routed (runs: clock tree and routing trials).
+- Setup misses by 66.7 ps at SS on 42 endpoints. The worst path runs from
+  the network (`lane_a`) into lane 3, between a network leaf at 368.8 ps and
+  a lane 3 leaf at 267.5 ps. Read domain by domain on run C, the means of
+  the gated domains lay within about 10 ps of the ungated tree's, and the
+  spread lay inside each domain (runs: clock tree and routing trials). Global routing read -194.0 ps before its repair and
+  -48.3 ps after one round of repair and full reroute; a full reroute moves
+  the worst paths by tens of picoseconds either way, so repair at global
+  routing does not converge.
+- Hold misses by 22.5 ps at FF on 177 endpoints, and by 12.0 ps at TT on 2,
+  scan connections between gated domains whose leaves arrive up to 56 ps
+  apart at FF.
+- Transition is over 320 ps on 36 network pins at SS, worst 411.6 ps.
+- The clock tree misses insertion delay (300.8 to 399.3 ps against 350) and
+  skew (98.6 ps against 80) at SS with extracted parasitics; run C read
+  303.5 to 445.1 ps and 141.6 ps. The tree builder balances gated branches
+  against each other only coarsely.
 - One M4 spacing marker of the router remains, between `acc_rdata[0]` and
   the obstruction of `u_phase_ram`, in every pass so far.
 - The design has about 2.5 times the planned 52,000 cells. Most of them are the
   XOR and XNOR gates of the lane multipliers, the sixteen squarers of the peak
-  search and the CORDIC adders (runs: trial synthesis), and hold repair at the
-  SRAM pins and the scan paths adds 6,200 buffers.
-- Detailed routing takes 50 minutes at twelve threads and peaks at 46.8 GB
-  of the machine's 47, so nothing else can run beside it. An ECO on the
-  routed database (`make eco`) brought run C to -1.3 ps of setup and
-  +10.0 ps of hold on its own estimate, but its detailed routing was killed
-  for memory at 49 GB, so it is not yet a step of the flow (runs: second
-  full pass).
+  search and the CORDIC adders (runs: trial synthesis), 14,265 buffers of
+  synthesis, and 6,906 hold buffers of the tree stage at the SRAM pins and
+  the scan paths. Removing the synthesis buffers before placement read
+  82 ps better at global routing before repair, but 58 ps worse after it,
+  and is not taken (runs: third full pass).
+- Detailed routing takes 48 minutes at twelve threads and peaks at 46.8 GB
+  of the machine's 47, so nothing else can run beside it. The ECO on the
+  routed database (`make eco`) repairs run D to +0.40 ps of setup and
+  +10.0 ps of hold on its own estimate, but detailed routing on the routed
+  database, even in a session of its own, outgrows the memory (47.5 GB),
+  so the ECO is not a step of the flow (runs: second and third full pass).
 - CI takes 18 minutes from a clean clone with an empty home folder, mostly
   in mutants, synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
