@@ -111,8 +111,8 @@ export ROUTE_THREADS ?= 12
 # from the seventh iteration on in run C and trial 1, and the further
 # iterations took ten minutes without moving it: 16 iterations leave margin.
 export ROUTE_ITERATIONS = 16
-# The ECO trial routes with six threads.
-export ECO_ROUTE_THREADS ?= 6
+# The ECO routes the whole block again, with the same threads.
+export ECO_ROUTE_THREADS ?= 12
 
 # Final
 # The rows carry the implant of their cells' Vt, so each Vt has its fillers.

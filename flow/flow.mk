@@ -17,7 +17,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 OR_COMMON = flow/common.tcl $(SDC)
 stage_db = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
-.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route eco final gds handoff ci-flow placed-image routed-image
+.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route eco_repair eco_route final gds handoff ci-flow placed-image routed-image
 
 setup:
 	@$(STAGE) $(BUILD_DIR)/setup design.json flow/setup.tcl $(RTL_FILES) -- $(YOSYS) flow/setup.tcl
@@ -61,18 +61,24 @@ detail_route: global_route
 	@$(STAGE) $(BUILD_DIR)/detail_route $(OR_COMMON) flow/detail_route.tcl $(call stage_db,global_route) -- \
 		env INPUT_DB=$(call stage_db,global_route) $(OPENROAD) flow/detail_route.tcl
 
-final: detail_route
-	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl $(call stage_db,detail_route) -- \
-		env INPUT_DB=$(call stage_db,detail_route) $(OPENROAD) flow/final.tcl
+final: eco_route
+	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl $(call stage_db,eco_route) -- \
+		env INPUT_DB=$(call stage_db,eco_route) $(OPENROAD) flow/final.tcl
 
-# ECO trial on the routed database: repair on extracted parasitics and reroute
-# of the touched nets. It is not yet a step towards the final stage: its
-# detailed routing outgrew the machine's memory, at 49 GB (runs: second full
-# pass).
-eco: detail_route
-	@$(STAGE) $(BUILD_DIR)/eco $(OR_COMMON) flow/eco.tcl $(call stage_db,detail_route) \
+# ECO on the routed database, in two sessions: repair on extracted
+# parasitics, global routes for the touched nets and every wire removed, then
+# detailed routing of the whole block inside the guides, in a session without
+# parasitics. Routing on the routed wires outgrew the machine's memory, at
+# 44 to 49 GB (runs: second and third full pass). The ECO's detailed routing,
+# like the stage before it, needs the whole machine.
+eco_repair: detail_route
+	@$(STAGE) $(BUILD_DIR)/eco_repair $(OR_COMMON) flow/eco_repair.tcl $(call stage_db,detail_route) \
 		$(BUILD_DIR)/detail_route/drc.rpt -- env INPUT_DB=$(call stage_db,detail_route) \
-		ROUTE_DRC=$(BUILD_DIR)/detail_route/drc.rpt $(OPENROAD) flow/eco.tcl
+		ROUTE_DRC=$(BUILD_DIR)/detail_route/drc.rpt $(OPENROAD) flow/eco_repair.tcl
+
+eco_route: eco_repair
+	@$(STAGE) $(BUILD_DIR)/eco_route $(OR_COMMON) flow/eco_route.tcl $(call stage_db,eco_repair) -- \
+		env INPUT_DB=$(call stage_db,eco_repair) $(OPENROAD) flow/eco_route.tcl
 
 # The GDS is streamed by the platform's KLayout script from the final DEF and
 # the cells' layouts. The SRAM views have no layout and stay empty cells.

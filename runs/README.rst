@@ -219,3 +219,12 @@ corner.
      - 0 (16.6% usage)
      - not routed
      - 30,617
+   * - ECO on run D's routed database, routed again inside the guides
+       (record: third full pass)
+     - ECO repair and detailed routing; final, extracted (flow's reading)
+     - -4.3
+     - -0.016
+     - +5.3 ps
+     - 
+     - 1 router marker
+     - 

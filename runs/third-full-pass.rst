@@ -4,9 +4,11 @@ Third full pass
 The third pass takes the fixes of the clock tree and routing trials through
 one full run, run D: ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a
 fresh clone of commit 993dbad with an empty build folder (eight threads for
-placement and repair, twelve for detailed routing). Two trials ran beside it
-in scratch clones: the synthesis buffers removed before placement, and the
-ECO on the routed database split into two sessions.
+placement and repair, twelve for detailed routing). Trials in scratch
+clones ran beside it and after it: the synthesis buffers removed before
+placement, the ECO on the routed database split into two sessions, and that
+ECO on run D's routed database with the whole block routed again inside its
+guides.
 
 Changes since the second full pass
 ----------------------------------
@@ -290,5 +292,49 @@ region, however few nets are open, so a session of its own does not save
 enough. Removing every wire and keeping the guides gives it the memory
 profile of the detailed routing stage, which peaked at 46.4 to 46.8 GB and
 has finished in every pass. The repair session of the split was run so on
-trial 1's database (140,892 further wires removed, 366 s); its routing could
-not share the machine with run D.
+trial 1's database (140,892 further wires removed, 366 s), and then on run D's.
+
+Trial: the ECO on run D, routed again inside the guides
+-------------------------------------------------------
+
+The split ECO, with every wire removed after the repair, ran on a copy of
+run D's routed database in a scratch clone of commit 993dbad: the repair
+session at four threads while run D's sign-off began, the routing session at
+twelve threads alone on the machine once run D had ended (21:46 to 22:41),
+and the final stage after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - extraction before
+     - setup -66.7 ps at SS, hold -22.5 ps at FF, 36 pins over the
+       transition limit, as run D's final stage and sign-off had read
+   * - electrical repair (20% slew margin)
+     - 224 buffers on 175 nets, 36 cells resized
+   * - hold repair to 10 ps
+     - 925 buffers on 688 endpoints; +10.0 ps on the repair's estimate
+   * - setup repair
+     - 56 cells resized (26 up, 30 to a faster Vt); +0.40 ps on the repair's
+       estimate
+   * - reroute
+     - 1,223 cells new, resized or moved; 2,453 nets and the marker net given
+       new global routes; the wires of 140,734 further nets removed, their
+       guides kept; 353 s, 4.7 GiB resident
+   * - detailed routing, whole block inside the guides
+     - 3,294 s; 33,120 markers after the first iteration, 3,370 after the
+       second, one from the fourth on, the same M4 spacing by
+       ``u_phase_ram``; peak 47,165 MB by the router's count, 46.1 GiB
+       resident, within 1.1 GiB of the machine's memory
+   * - final stage, extracted (per-corner SPEF)
+     - setup -4.3 ps at SS (TNS -16.2 ps), hold +5.3 ps at FF; 265 s
+
+Routed again inside unchanged guides, the block kept the repair's gains to
+within 5 ps of setup and 5 ps of hold. The ECO takes the place of the direct
+path from detailed routing to the final stage (``flow/eco_repair.tcl`` and
+``flow/eco_route.tcl``); no full run of ``make signoff`` has carried it.
+The routing session is the largest of the flow, so that run must have the
+machine to itself from detailed routing to the final stage. The repair
+session's guard, which stops the stage when a rerouted net has no global
+route, has not been seen to fail.

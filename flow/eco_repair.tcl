@@ -1,5 +1,10 @@
-# ECO trial on the routed database: repair on extracted parasitics, then
-# reroute the nets whose pins were touched and the nets of routing markers
+# ECO on the routed database, first session: repair on extracted parasitics,
+# global routes for the nets whose pins were touched and the nets of routing
+# markers, and every signal and clock wire removed with the guides kept.
+# flow/eco_route.tcl routes the block again inside those guides in a session
+# of its own: detailed routing on the routed wires outgrew the machine's
+# memory, in this session and in one of its own (runs: second and third full
+# pass).
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
@@ -124,16 +129,39 @@ dict for {name net} $touched {
 puts "eco: $changed_cells cells new, resized or moved; $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file [stage_path congestion.rpt]
 
-# Detailed routing of the open nets
-set_thread_count $::env(ECO_ROUTE_THREADS)
-detailed_route \
-  -output_drc [stage_path drc.rpt] \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
-set_thread_count $::env(THREADS)
+# Every rerouted net must leave this session with guides, or the detailed
+# router of the next session would route it without them.
+set unguided {}
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] rerouted nets have no guides, first [lindex $unguided 0]"
+}
+# The detailed router, run on a routed database, outgrew the machine's
+# memory at 47.5 GB (runs: third full pass), where routing from guides alone
+# peaks at 46 to 47 GB and finishes. So every other wire goes too, and the
+# next session routes the whole block again inside its unchanged guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared further nets removed, guides kept"
+set handle [open [stage_path rerouted.txt] w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
 
-extract after
-violation_summary after
+report_timing_summary [stage_path timing.txt]
 report_checks -path_delay max -fields {fanout capacitance slew} > [stage_path worst_path.rpt]
 report_checks -path_delay min -fields {fanout capacitance slew} > [stage_path worst_hold_path.rpt]
 puts "vt mix: [vt_mix]"

@@ -24,7 +24,11 @@ checks, the floorplan, scan flush and four-state reset checks pass. The
 routed block misses setup by 66.7 ps at SS and hold by 22.5 ps at FF, both
 between gated clock domains whose leaves arrive up to 101 ps apart, and
 36 network pins exceed the 320 ps transition limit. Every open item is listed
-in `signoff/pending` and below.
+in `signoff/pending` and below. Main differs from run D in one flow change
+made after it: the ECO on the routed database is now a step of the flow. Run
+on run D's routed database, it read -4.3 ps of setup at SS and +5.3 ps of
+hold at FF at the final stage (runs: third full pass); no full run has
+carried it yet.
 
 ![routed block](doc/images/routed.png)
 
@@ -84,7 +88,7 @@ pictures) and Python 3 with numpy and pytest.
 |---|---|
 | `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
-| `make gds` | the clock tree, global and detailed routing, fill, the final database, netlist and SPEF, and the GDS |
+| `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair on extracted parasitics, then detailed routing again inside the global routes), fill, the final database, netlist and SPEF, and the GDS |
 | `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, SS and FF timing models, netlist, SPEF and both SDC files |
 | `make signoff` | rebuilds the block to GDS from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners, then our own checks (floorplan and scan rules with utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset) and their self-tests; hours, outside CI |
 | `make placed-image`, `make routed-image` | the layout pictures |
@@ -140,11 +144,16 @@ third full pass unless another run is named.
   82 ps better at global routing before repair, but 58 ps worse after it,
   and is not taken (runs: third full pass).
 - Detailed routing takes 48 minutes at twelve threads and peaks at 46.8 GB
-  of the machine's 47, so nothing else can run beside it. The ECO on the
-  routed database (`make eco`) repairs run D to +0.40 ps of setup and
-  +10.0 ps of hold on its own estimate, but detailed routing on the routed
-  database, even in a session of its own, outgrows the memory (47.5 GB),
-  so the ECO is not a step of the flow (runs: second and third full pass).
+  of the machine's 47, so nothing else can run beside it. Routing on the
+  routed wires outgrows the memory, even in a session of its own (47.5 GB),
+  so the ECO stage removes every wire after its repair and routes the block
+  again inside the kept guides: 55 minutes more, and a peak of 46.1 GiB
+  resident, within 1.1 GiB of the machine's memory. On run D's routed
+  database it read -4.3 ps of setup (TNS -16.2 ps) at SS and +5.3 ps of hold
+  at FF at the final stage, with the same single router marker (runs: third
+  full pass). The ECO is now on the path to the final stage; no full run of
+  `make signoff` has carried it yet, so the pending rows keep run D's
+  figures.
 - CI takes 18 minutes from a clean clone with an empty home folder, mostly
   in mutants, synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
