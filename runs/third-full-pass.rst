@@ -338,3 +338,37 @@ The routing session is the largest of the flow, so that run must have the
 machine to itself from detailed routing to the final stage. The repair
 session's guard, which stops the stage when a rerouted net has no global
 route, has not been seen to fail.
+
+The sign-off command's timing checks read the ECO's final database the same
+way (``signoff run signoff/pga.toml --only slack,electrical,clocks`` with an
+output folder of its own, three jobs; no sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run D
+     - ECO on run D
+   * - setup at SS, func
+     - -66.7 ps, 42 endpoints, TNS -1.038 ns
+     - -4.3 ps, 6 endpoints, TNS -16.2 ps; worst from
+       ``u_network/lane_b[101]`` to ``u_lane[3]/x_re[16]``
+   * - setup at SS, shift
+     - met
+     - met
+   * - hold at FF and TT, both modes
+     - -22.5 ps at FF (177 endpoints), -12.0 ps at TT (2)
+     - met
+   * - transition at SS, both modes
+     - 36 pins over 320 ps, worst 411.6 ps
+     - 2 pins over, worst 360.7 ps at ``u_network/_33773_/A2``
+   * - clocks
+     - passed; clock pin transition 41.7 ps at TT, port-register skew
+       25.3 ps at SS
+     - passed; 41.3 ps and 25.1 ps
+
+The run took 34 minutes and ended SIGNOFF PARTIAL, since only these three
+checks ran. The hold repair of the ECO and its slew repair hold on the
+routed block; the setup miss that remains is 4.3 ps on the network-to-lane-3
+paths that set run D's worst slack, and the two pins over the transition
+limit are in the network.

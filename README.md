@@ -26,9 +26,10 @@ between gated clock domains whose leaves arrive up to 101 ps apart, and
 36 network pins exceed the 320 ps transition limit. Every open item is listed
 in `signoff/pending` and below. Main differs from run D in one flow change
 made after it: the ECO on the routed database is now a step of the flow. Run
-on run D's routed database, it read -4.3 ps of setup at SS and +5.3 ps of
-hold at FF at the final stage (runs: third full pass); no full run has
-carried it yet.
+on run D's routed database, it read -4.3 ps of setup at SS on 6 endpoints,
+hold met at FF and TT, and 2 pins over the transition limit, by the sign-off
+command's timing checks (runs: third full pass); no full run has carried it
+yet.
 
 ![routed block](doc/images/routed.png)
 
@@ -138,9 +139,9 @@ third full pass unless another run is named.
   the obstruction of `u_phase_ram`, in every pass so far.
 - The design has about 2.5 times the planned 52,000 cells. Most of them are the
   XOR and XNOR gates of the lane multipliers, the sixteen squarers of the peak
-  search and the CORDIC adders (runs: trial synthesis), 14,265 buffers of
-  synthesis, and 6,906 hold buffers of the tree stage at the SRAM pins and
-  the scan paths. Removing the synthesis buffers before placement read
+  search and the CORDIC adders (runs: trial synthesis), and 14,265 are
+  buffers of synthesis; the tree stage adds 6,906 hold buffers at the SRAM
+  pins and the scan paths. Removing the synthesis buffers before placement read
   82 ps better at global routing before repair, but 58 ps worse after it,
   and is not taken (runs: third full pass).
 - Detailed routing takes 48 minutes at twelve threads and peaks at 46.8 GB
@@ -150,12 +151,13 @@ third full pass unless another run is named.
   again inside the kept guides: 55 minutes more, and a peak of 46.1 GiB
   resident, within 1.1 GiB of the machine's memory. On run D's routed
   database it read -4.3 ps of setup (TNS -16.2 ps) at SS and +5.3 ps of hold
-  at FF at the final stage, with the same single router marker (runs: third
-  full pass). The ECO is now on the path to the final stage; no full run of
+  at FF at the final stage, with the same single router marker, and the
+  sign-off command's timing checks read the same setup, hold met and 2 pins
+  over the transition limit (runs: third full pass). The ECO is now on the path to the final stage; no full run of
   `make signoff` has carried it yet, so the pending rows keep run D's
   figures.
-- CI takes 18 minutes from a clean clone with an empty home folder, mostly
-  in mutants, synthesis and the power grid.
+- CI takes 19 minutes from a clean clone with an empty home folder (commit
+  87f2435), mostly in mutants, synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
   age counter stays 0, because the age that enters the counter's adders is
