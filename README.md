@@ -19,8 +19,9 @@ electrical and routing open, and `make` ended with status 0: every failing
 check, the command's and our own, has its row in `signoff/pending`. The
 RTL, the testbench and the model agree bit for bit, the routed netlist passes
 sign-off's comparison with the RTL and with the synthesised netlist, gate-level
-simulation of all twelve bench runs passes on both netlists, and the clock
-checks, the floorplan, scan flush and four-state reset checks pass. The
+simulation of all twelve bench runs passes on both netlists, and the
+command's clocks check and our floorplan, scan flush and four-state reset
+checks pass; our clock tree check misses insertion delay and skew. The
 routed block misses setup by 66.7 ps at SS and hold by 22.5 ps at FF, both
 between gated clock domains whose leaves arrive up to 101 ps apart, and
 36 network pins exceed the 320 ps transition limit. Every open item is listed
