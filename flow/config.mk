@@ -111,6 +111,14 @@ export ROUTE_THREADS ?= 12
 # from the seventh iteration on in run C and trial 1, and the further
 # iterations took ten minutes without moving it: 16 iterations leave margin.
 export ROUTE_ITERATIONS = 16
+# The ECO repairs with margins of its own, since it routes the whole block
+# again after the repair. On run D's routed database it read +0.4 ps of setup
+# on its estimate and sign-off read -4.3 ps after the reroute; a network net
+# at 256 ps of transition, inside the 20% margin, came back at 361 ps
+# (runs: third full pass, ECO trial). 15 ps is three times that setup loss,
+# and 35% holds such a net's transition at 208 ps before the reroute.
+export ECO_SETUP_MARGIN_PS = 15
+export ECO_SLEW_MARGIN_PCT = 35
 # The ECO routes the whole block again, with the same threads.
 export ECO_ROUTE_THREADS ?= 12
 

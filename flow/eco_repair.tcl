@@ -55,14 +55,14 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal, pin swaps and gate cloning rewire cells that stay where
 # they are, which the reroute below would not see, so setup repair only
 # sizes cells and adds buffers here.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 
 # Legalisation moves new and resized cells only: the routed cells are locked
