@@ -104,7 +104,10 @@ foreach inst $banks {
 }
 
 # The accumulator and phase macros stack in the middle column below the centre
-# band, clock pins up and pins facing west.
+# band, clock pins up and pins facing west. A gap of one halo separates them:
+# abutted, the accumulator's lowest read-data pin sat 48 nm above the phase
+# macro's obstruction, and the router's one remaining marker in every full
+# pass was the spacing between acc_rdata[0] and that obstruction.
 set column_x [expr {$centre_x - 16.72 / 2.0}]
 set top_y [expr {$centre_y - $band / 2.0}]
 foreach inst $macros {
@@ -113,7 +116,7 @@ foreach inst $macros {
       place_at $inst $column_x [expr {$top_y - 42.0}] R0
     }
     fakeram7_256x32 {
-      place_at $inst $column_x [expr {$top_y - 84.0}] R0
+      place_at $inst $column_x [expr {$top_y - 84.0 - $::env(MACRO_HALO)}] R0
     }
   }
 }
