@@ -106,7 +106,11 @@ export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # Global routing repairs and routes again this many times (flow/global_route.tcl):
 # a second round read worse setup and hold than the first in the trials.
 export ROUTE_REPAIR_ROUNDS = 1
-export ROUTE_THREADS ?= 12
+# Detailed routing holds 42 GB after its first iteration. At twelve threads
+# run E's was killed for memory at 46.7 GiB in its first optimization pass,
+# where run D's had peaked at 46.8 GB and finished, so it runs at eight
+# (runs: fourth full pass).
+export ROUTE_THREADS ?= 8
 # The router's last marker, against u_phase_ram's obstruction, stood alone
 # from the seventh iteration on in run C and trial 1, and the further
 # iterations took ten minutes without moving it: 16 iterations leave margin.
@@ -120,7 +124,7 @@ export ROUTE_ITERATIONS = 16
 export ECO_SETUP_MARGIN_PS = 15
 export ECO_SLEW_MARGIN_PCT = 35
 # The ECO routes the whole block again, with the same threads.
-export ECO_ROUTE_THREADS ?= 12
+export ECO_ROUTE_THREADS ?= 8
 
 # Final
 # The rows carry the implant of their cells' Vt, so each Vt has its fillers.

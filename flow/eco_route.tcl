@@ -1,10 +1,11 @@
 # ECO on the routed database, second session: detailed routing of the whole
 # block inside the guides that flow/eco_repair.tcl left. The session holds no
-# parasitics; the final stage extracts and reports.
+# Liberty, constraints or parasitics; the final stage extracts and reports.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
-open_stage $::env(INPUT_DB)
+open_routing_stage $::env(INPUT_DB)
 if {![grt::have_routes]} {
   error "the database has no global routes"
 }

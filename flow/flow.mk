@@ -58,7 +58,7 @@ global_route: cts
 		env INPUT_DB=$(call stage_db,cts) $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
-	@$(STAGE) $(BUILD_DIR)/detail_route $(OR_COMMON) flow/detail_route.tcl $(call stage_db,global_route) -- \
+	@$(STAGE) $(BUILD_DIR)/detail_route $(OR_COMMON) flow/routing.tcl flow/detail_route.tcl $(call stage_db,global_route) -- \
 		env INPUT_DB=$(call stage_db,global_route) $(OPENROAD) flow/detail_route.tcl
 
 final: eco_route
@@ -77,7 +77,7 @@ eco_repair: detail_route
 		ROUTE_DRC=$(BUILD_DIR)/detail_route/drc.rpt $(OPENROAD) flow/eco_repair.tcl
 
 eco_route: eco_repair
-	@$(STAGE) $(BUILD_DIR)/eco_route $(OR_COMMON) flow/eco_route.tcl $(call stage_db,eco_repair) -- \
+	@$(STAGE) $(BUILD_DIR)/eco_route $(OR_COMMON) flow/routing.tcl flow/eco_route.tcl $(call stage_db,eco_repair) -- \
 		env INPUT_DB=$(call stage_db,eco_repair) $(OPENROAD) flow/eco_route.tcl
 
 # The GDS is streamed by the platform's KLayout script from the final DEF and
