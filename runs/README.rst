@@ -228,3 +228,43 @@ corner.
      - 
      - 1 router marker
      - 
+   * - fourth full pass, run E (record: fourth full pass)
+     - clock tree
+     - +0.3
+     - 0
+     - -42.8 ps
+     - 
+     - 
+     - 30,694
+   * - fourth full pass, run E
+     - global routing
+     - -40.8
+     - -0.821
+     - -13.4 ps
+     - 0 (18.4% usage)
+     - 
+     - 30,763
+   * - fourth full pass, run E
+     - detailed routing at twelve threads
+     - killed for memory at 46.7 GiB
+     - 
+     - 
+     - 
+     - not finished
+     - 
+   * - fourth full pass, run E, routing at eight threads
+     - ECO repair and detailed routing; final, extracted (flow's reading)
+     - -11.7
+     - -0.059
+     - -12.1 ps
+     - 0
+     - none before the ECO; 1 router marker after it
+     - 
+   * - fourth full pass, run E
+     - sign-off's timing checks only (slack, electrical, clocks)
+     - -0.1
+     - -0.0001
+     - -12.1 ps
+     - 
+     - not run
+     - 

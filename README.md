@@ -11,30 +11,32 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: not signed off.** One uninterrupted run of `make signoff` from a
-clean checkout of commit 993dbad (runs: third full pass, run D) took the
-block from RTL to GDS and through every check of the sign-off command and our
-own checks in 3 hours 12 minutes. Its verdict was SIGNOFF OPEN, with slack,
-electrical and routing open, and `make` ended with status 0: every failing
-check, the command's and our own, has its row in `signoff/pending`. The
-RTL, the testbench and the model agree bit for bit, the routed netlist passes
-sign-off's comparison with the RTL and with the synthesised netlist, gate-level
-simulation of all twelve bench runs passes on both netlists, and the
-command's clocks check and our floorplan, scan flush and four-state reset
-checks pass; our clock tree check misses insertion delay and skew. The
-routed block misses setup by 66.7 ps at SS and hold by 22.5 ps at FF, both
-between gated clock domains whose leaves arrive up to 101 ps apart, and
-36 network pins exceed the 320 ps transition limit. Every open item is listed
-in `signoff/pending` and below. Main differs from run D in one flow change
-made after it: the ECO on the routed database is now a step of the flow. Run
-on run D's routed database, it read -4.3 ps of setup at SS on 6 endpoints,
-hold met at FF and TT, and 2 pins over the transition limit, by the sign-off
-command's timing checks (runs: third full pass); no full run has carried it
-yet.
+**Status: not signed off.** The last full sign-off run is run D of the
+third full pass: one uninterrupted run of `make signoff` from a clean
+checkout of commit 993dbad took the block from RTL to GDS and through every
+check of the sign-off command and our own checks in 3 hours 12 minutes, with
+the verdict SIGNOFF OPEN (slack, electrical and routing open) and `make`
+ending with status 0. The RTL, the testbench and the model agree bit for
+bit, the routed netlist passes sign-off's comparison with the RTL and with
+the synthesised netlist, gate-level simulation of all twelve bench runs
+passes on both netlists, and the command's clocks check and our floorplan,
+scan flush and four-state reset checks passed there.
+
+Run E of the fourth full pass (runs: fourth full pass) carried the ECO on
+the routed database, a gap between the accumulator and phase macros, and
+routing sessions that hold only the database. Its detailed routing was
+killed for memory at twelve threads; it went on from its saved global
+routing database at commit 505e1cb, to GDS and hand-off views, but the
+session left time for the sign-off command's timing checks only. They read
+setup -0.1 ps at SS on 1 endpoint, hold -12.1 ps at FF on 4 endpoints and
+-4.0 ps at TT on 1, 5 pins over the transition limit, and the clocks check
+passed. The router left no marker before the ECO and one after it. Run E is
+not a sign-off run: routing, drc, lvs, ir and the other checks have not read
+it. Every open item is in `signoff/pending` with the run that gave it.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: third full pass, run D): eight sample banks in two rows, the
+The routed block (runs: fourth full pass, run E): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
@@ -42,8 +44,9 @@ on the south edge. Supply nets are hidden.
 ## Targets and results
 
 Figures from the routed block are from run D of the third full pass (commit
-993dbad), read by the sign-off command unless the run column names one of our
-own scripts.
+993dbad), the last full sign-off run, read by the sign-off command unless
+the run column names one of our own scripts; where run E of the fourth full
+pass read a figure, it stands beside run D's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,16 +57,16 @@ own scripts.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20, 3 survivors listed | signoff mutants |
 | Synthesised cells | about 52,000 planned, 156,000 ceiling | 130,416 (plan not met) | signoff size |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
-| Setup slack, SS, 5% OCV | 0 or better | -66.7 ps, 42 endpoints, TNS -1.038 ns (not met) | signoff slack |
-| Hold slack, FF | 0 or better | -22.5 ps, 177 endpoints, TNS -0.462 ns (not met); -12.0 ps on 2 at TT | signoff slack |
-| Insertion delay | at most 350 ps at SS | 300.8 to 399.3 ps, mean 348.1 ps, extracted (not met); port registers at 323.5 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock skew | at most 80 ps at SS | 98.6 ps over all sinks (not met); 25.3 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock pin transition, TT | at most 60 ps | 41.7 ps, 12,960 pins | signoff clocks |
+| Setup slack, SS, 5% OCV | 0 or better | -66.7 ps, 42 endpoints, TNS -1.038 ns (not met); run E: -0.1 ps, 1 endpoint (not met) | signoff slack |
+| Hold slack, FF | 0 or better | -22.5 ps, 177 endpoints, TNS -0.462 ns (not met); -12.0 ps on 2 at TT; run E: -12.1 ps on 4, and -4.0 ps on 1 at TT (not met) | signoff slack |
+| Insertion delay | at most 350 ps at SS | 300.8 to 399.3 ps, mean 348.1 ps, extracted (not met); port registers at 323.5 ps on average by the sign-off command; run E: 288.9 to 403.6 ps, mean 333.9 ps (not met) | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock skew | at most 80 ps at SS | 98.6 ps over all sinks (not met); 25.3 ps at the port registers, against 44.5 ps; run E: 114.7 ps over all sinks (not met), 20.2 ps at the port registers | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock pin transition, TT | at most 60 ps | 41.7 ps, 12,960 pins; run E: 31.3 ps | signoff clocks |
 | Static IR drop | 3% per rail | 2.19% (15.3 mV) on VDD, 1.40% on VSS, at 113.0 mW (estimate: SRAM power from typical views) | signoff ir, power |
-| SLVT share | at most 35% of cells | 29.9% of 141,104 cells | scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 29.9% of 141,104 cells; run E: 29.7% of 142,232 | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 flops, flushed in shift mode | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 45.9% after routing | signoff placement |
-| DRC, LVS | no violation beyond a stock block's | both passed; one router marker stays open under signoff routing | signoff drc, lvs, routing |
+| DRC, LVS | no violation beyond a stock block's | both passed; one router marker stays open under signoff routing; run E: not read by sign-off, one router marker after the ECO | signoff drc, lvs, routing |
 
 ## RTL freeze
 
@@ -117,27 +120,32 @@ content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run D of the
-third full pass unless another run is named.
+Each of these stands in `signoff/pending` with its figure, from run E of the
+fourth full pass, read by the sign-off command's timing checks and our own
+checks, unless another run is named.
 
-- Setup misses by 66.7 ps at SS on 42 endpoints. The worst path runs from
-  the network (`lane_a`) into lane 3, between a network leaf at 368.8 ps and
-  a lane 3 leaf at 267.5 ps. Read domain by domain on run C, the means of
-  the gated domains lay within about 10 ps of the ungated tree's, and the
-  spread lay inside each domain (runs: clock tree and routing trials). Global routing read -194.0 ps before its repair and
-  -48.3 ps after one round of repair and full reroute; a full reroute moves
-  the worst paths by tens of picoseconds either way, so repair at global
-  routing does not converge.
-- Hold misses by 22.5 ps at FF on 177 endpoints, and by 12.0 ps at TT on 2,
-  scan connections between gated domains whose leaves arrive up to 56 ps
-  apart at FF.
-- Transition is over 320 ps on 36 network pins at SS, worst 411.6 ps.
-- The clock tree misses insertion delay (300.8 to 399.3 ps against 350) and
-  skew (98.6 ps against 80) at SS with extracted parasitics; run C read
-  303.5 to 445.1 ps and 141.6 ps. The tree builder balances gated branches
-  against each other only coarsely.
-- One M4 spacing marker of the router remains, between `acc_rdata[0]` and
-  the obstruction of `u_phase_ram`, in every pass so far.
+- Setup misses by 0.1 ps at SS on 1 endpoint in lane 0 (run D: -66.7 ps on
+  42). The ECO's setup repair stopped at -22.1 ps on its own estimate: the
+  electrical repair at its 35% margin had buffered long nets at their far
+  end and taken the repair's start from -62.0 to -77.9 ps, and sizing alone
+  did not recover it (runs: fourth full pass).
+- Hold misses by 12.1 ps at FF on 4 endpoints and by 4.0 ps at TT on 1, a
+  direct scan connection inside the network whose clocks arrive 51 ps
+  apart. The ECO's repair had left +10.0 ps; its full reroute takes the
+  clock tree's wires with the rest, and the rerouted tree arrives
+  differently. Keeping the clock wires through the ECO is the next fix; it
+  has not been run.
+- Transition is over 320 ps on 5 network pins at SS, worst 352.2 ps (run D:
+  36, worst 411.6 ps).
+- The clock tree misses insertion delay (288.9 to 403.6 ps against 350) and
+  skew (114.7 ps against 80) at SS with extracted parasitics; run D read
+  300.8 to 399.3 ps and 98.6 ps. The tree builder balances gated branches
+  against each other only coarsely, and the ECO routes the tree again.
+- One M2 spacing marker of the ECO's routing remains, between
+  `u_network/net1114` and the obstruction of `u_bank_ram[2]`. The M4 marker
+  by `u_phase_ram` of every earlier pass is gone since the phase macro sits
+  one halo below the accumulator macro. Sign-off's routing, drc, lvs and ir
+  checks have not read run E.
 - The design has about 2.5 times the planned 52,000 cells. Most of them are the
   XOR and XNOR gates of the lane multipliers, the sixteen squarers of the peak
   search and the CORDIC adders (runs: trial synthesis), and 14,265 are
@@ -145,20 +153,18 @@ third full pass unless another run is named.
   pins and the scan paths. Removing the synthesis buffers before placement read
   82 ps better at global routing before repair, but 58 ps worse after it,
   and is not taken (runs: third full pass).
-- Detailed routing takes 48 minutes at twelve threads and peaks at 46.8 GB
-  of the machine's 47, so nothing else can run beside it. Routing on the
-  routed wires outgrows the memory, even in a session of its own (47.5 GB),
-  so the ECO stage removes every wire after its repair and routes the block
-  again inside the kept guides: 55 minutes more, and a peak of 46.1 GiB
-  resident, within 1.1 GiB of the machine's memory. On run D's routed
-  database it read -4.3 ps of setup (TNS -16.2 ps) at SS and +5.3 ps of hold
-  at FF at the final stage, with the same single router marker, and the
-  sign-off command's timing checks read the same setup, hold met and 2 pins
-  over the transition limit (runs: third full pass). The ECO is now on the path to the final stage; no full run of
-  `make signoff` has carried it yet, so the pending rows keep run D's
-  figures.
+- Detailed routing holds about 40 GB after its first iteration. At twelve
+  threads, with Liberty and constraints loaded, run E's was killed for
+  memory at 46.7 GiB, where run D's had peaked at 46.8 GB and finished. The
+  router's sessions now read only the database and the layer range and run
+  at eight threads: 69 minutes and a peak of 43.7 GB in run E, and 63
+  minutes and 43.9 GB for the ECO's routing, so nothing large can run beside
+  them. Routing on the routed wires outgrows the memory, so the ECO removes
+  every wire after its repair and routes the block again inside the kept
+  guides. A full `make signoff` with the ECO takes about 4 hours 40 minutes
+  by run E's stage times and run D's sign-off run; no run has finished it.
 - CI takes 19 minutes from a clean clone with an empty home folder (commit
-  87f2435), mostly in mutants, synthesis and the power grid.
+  bb992a8), mostly in mutants, synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
   age counter stays 0, because the age that enters the counter's adders is
