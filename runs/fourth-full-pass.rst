@@ -264,7 +264,12 @@ Own checks
        333.9 ps, skew 114.7 ps at SS with the extracted parasitics (run D:
        300.8 to 399.3 ps, 98.6 ps); the port register groups within 318 to
        356 ps
-   * - scan flush, four-state reset, self-tests
+   * - scan flush
+     - passed: every chain of 810 flops shifted 64 cycles with no
+       mismatch, two seeds
+   * - four-state reset
+     - passed at 2 and 40 cycles of reset
+   * - self-tests
      - not run on run E
 
 What run E decided

@@ -30,7 +30,8 @@ routing database at commit 505e1cb, to GDS and hand-off views, but the
 session left time for the sign-off command's timing checks only. They read
 setup -0.1 ps at SS on 1 endpoint, hold -12.1 ps at FF on 4 endpoints and
 -4.0 ps at TT on 1, 5 pins over the transition limit, and the clocks check
-passed. The router left no marker before the ECO and one after it. Run E is
+passed; our floorplan, scan flush and four-state reset checks passed on it,
+and our clock tree check failed, as on run D. The router left no marker before the ECO and one after it. Run E is
 not a sign-off run: routing, drc, lvs, ir and the other checks have not read
 it. Every open item is in `signoff/pending` with the run that gave it.
 
