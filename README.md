@@ -164,8 +164,8 @@ checks, unless another run is named.
   every wire after its repair and routes the block again inside the kept
   guides. A full `make signoff` with the ECO takes about 4 hours 40 minutes
   by run E's stage times and run D's sign-off run; no run has finished it.
-- CI takes 19 minutes from a clean clone with an empty home folder (commit
-  bb992a8), mostly in mutants, synthesis and the power grid.
+- CI takes 16 to 19 minutes from a clean clone with an empty home folder (commits
+  bb992a8 and 1178cd2), mostly in mutants, synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
   age counter stays 0, because the age that enters the counter's adders is
