@@ -119,8 +119,11 @@ export ROUTE_ITERATIONS = 16
 # again after the repair. On run D's routed database it read +0.4 ps of setup
 # on its estimate and sign-off read -4.3 ps after the reroute; a network net
 # at 256 ps of transition, inside the 20% margin, came back at 361 ps
-# (runs: third full pass, ECO trial). 15 ps is three times that setup loss,
-# and 35% holds such a net's transition at 208 ps before the reroute.
+# (runs: third full pass, ECO trial). 15 ps is three times that setup loss.
+# The slew margin was 35% (208 ps) until run G, in which a network net, left
+# at 203 ps on the routed database, came back from the reroute with 27.4 fF
+# for 17.3 fF and 326 ps at sign-off (u_network/_15363_; runs: sixth pass).
+# 40% holds a net at 192 ps, which covers that 61% growth.
 export ECO_SETUP_MARGIN_PS = 15
 # The setup repair runs in rounds, with the extracted parasitics read again
 # after each (flow/eco_repair.tcl): a round's own estimate of the nets that it
@@ -132,7 +135,7 @@ export ECO_SETUP_ROUND_GAIN_PS = 2
 # much more uncertainty, for the port budgets that sign-off reads at FF alone
 # (flow/eco_repair.tcl).
 export ECO_PORT_HOLD_MARGIN_PS = 10
-export ECO_SLEW_MARGIN_PCT = 35
+export ECO_SLEW_MARGIN_PCT = 40
 # The ECO routes the whole block again, with the same threads.
 export ECO_ROUTE_THREADS ?= 8
 

@@ -39,8 +39,11 @@ close $target
 if {$dropped != 1} {
   error "expected one set_driving_cell line in $::env(SDC), found $dropped"
 }
-read_constraints $undriven_sdc
+# The SDC is read after the SPEF, as in the ECO and final stages: its port
+# budgets count from the register nearest the mean clock arrival when it is
+# read, and that arrival is the extracted one only once the SPEF is in.
 read_spef -corner $corner $::env(SPEF)
+read_constraints $undriven_sdc
 
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib
 if {$corner eq "slow"} {
