@@ -324,3 +324,43 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,333 (sign-off's cell area)
+   * - seventh pass, run H: clean ``make signoff`` on commit bcdbe21 (record: seventh pass)
+     - clock tree
+     - -0.1
+     - -0.0001
+     - -42.8 ps
+     - 
+     - 
+     - 30,692
+   * - seventh pass, run H
+     - global routing
+     - -74.2
+     - -0.618
+     - -34.6 ps
+     - 0 (18.44% usage)
+     - 
+     - 30,801
+   * - seventh pass, run H
+     - ECO repair, four setup rounds (extracted values read again)
+     - -13.5
+     - -0.022
+     - +0.2 ps
+     - 
+     - no marker before the ECO
+     - 
+   * - seventh pass, run H
+     - ECO detailed routing; final, extracted (flow's reading, SDC read after the parasitics)
+     - -4.4
+     - -0.027
+     - +5.3 ps
+     - 0
+     - no router marker
+     - 
+   * - seventh pass, run H
+     - full sign-off run, SIGNOFF FAIL (electrical on its stale row only; slack open)
+     - -5.0
+     - -0.034
+     - +5.3 ps
+     - 
+     - routing, drc and lvs passed
+     - 18,363 (sign-off's cell area)
