@@ -11,34 +11,32 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: not signed off.** The last sign-off run is run G of the sixth
-pass (runs: sixth pass): run F's routed database (runs: fifth full pass),
-taken through the ECO of commit 3bdcae1, fill, GDS and hand-off views, and
-through every check of the sign-off command and our own checks by
-`make signoff` in a clone of commit 3bdcae1 whose build folder held run F's
-stages up to detailed routing. Its verdict is SIGNOFF FAIL, and `make`
-ended with status 2. Setup is met at SS (+8.3 ps) and the rtl check passed;
-hold misses by 0.7 ps at FF on two input port paths, and one pin is 6 ps
-over the transition limit. All other checks of the command passed: routing,
-drc, lvs, ir, power, clocks, equiv, gatesim, bench, coverage, mutants and
-the rest. Our floorplan, scan flush and four-state reset checks passed and
-our clock tree check failed. Every open item is in `signoff/pending` with
-the run that gave it. The last run of `make signoff` from a clean checkout
-is run F (runs: fifth full pass); the flow has changed since in its clock
-tree, global routing, ECO and final stages (commits 3bdcae1, 8242c51 and
-885824b), and no clean run has been made with those changes.
+**Status: not signed off.** The last sign-off run is run H of the seventh
+pass (runs: seventh pass): `make signoff SIGNOFF_ARGS=--record THREADS=8`
+in a clean clone of commit bcdbe21 with an empty build folder, from
+synthesis through the ECO, GDS and hand-off views to every check of the
+sign-off command and our own checks. Its verdict is SIGNOFF FAIL, and `make`
+ended with status 2. Setup misses by 5.0 ps at SS on 13 endpoints, and the
+five that sign-off reports run from the input port `m_axis_tready`; hold is met at every corner (+5.3 ps at FF)
+and no pin is over a transition or capacitance limit. The electrical check
+failed only because its pending row had nothing left under it; the row is
+removed. All other checks of the command passed: rtl, routing, drc, lvs,
+ir, power, clocks, equiv, gatesim, bench, coverage, mutants and the rest.
+Our floorplan, scan flush and four-state reset checks passed and our clock
+tree check failed. Every open item is in `signoff/pending` with the run
+that gave it.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: sixth pass, run G): eight sample banks in two rows, the
+The routed block (runs: seventh pass, run H): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
-Figures from the routed block are from run G of the sixth pass (commit
-3bdcae1, on run F's routed database), the last sign-off run, read by the
+Figures from the routed block are from run H of the seventh pass (a clean
+`make signoff` on commit bcdbe21), the last sign-off run, read by the
 sign-off command unless the run column names one of our own scripts.
 
 | Target | Limit | Measured | Run |
@@ -50,14 +48,14 @@ sign-off command unless the run column names one of our own scripts.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20, 3 survivors listed | signoff mutants |
 | Synthesised cells | about 52,000 planned, 156,000 ceiling | 130,416 (plan not met) | signoff size |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
-| Setup slack, SS, 5% OCV | 0 or better | +8.3 ps, lane 0 | signoff slack |
-| Hold slack, FF | 0 or better | -0.7 ps on 2 input port paths, 0.8 ps in all (not met); +7.7 ps at TT | signoff slack |
-| Insertion delay | at most 350 ps at SS | 285.9 to 388.4 ps, mean 332.3 ps, extracted (not met); port registers at 308.3 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock skew | at most 80 ps at SS | 102.4 ps over all sinks (not met); 20.6 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock pin transition, TT | at most 60 ps | 31.7 ps, 12,960 pins | signoff clocks |
-| Transition and capacitance | 320 ps, 23.04 fF | 1 pin at 326 ps at SS (not met); 16.3 fF at worst | signoff electrical |
-| Static IR drop | 3% per rail | 1.82% (12.7 mV) on VDD, 1.27% on VSS, at 114 mW (estimate: SRAM power from typical views) | signoff ir, power |
-| SLVT share | at most 35% of cells | 29.4% of 143,161 cells | scripts/check_floorplan.tcl |
+| Setup slack, SS, 5% OCV | 0 or better | -5.0 ps on 13 endpoints, 34.0 ps in all, the five reported from `m_axis_tready` (not met); +108.3 ps at TT | signoff slack |
+| Hold slack, FF | 0 or better | +5.3 ps; +14.5 ps at TT, +26.4 ps at SS | signoff slack |
+| Insertion delay | at most 350 ps at SS | 284.1 to 403.8 ps, mean 332.3 ps, extracted (not met); port registers at 308.3 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock skew | at most 80 ps at SS | 119.8 ps over all sinks (not met); 21.2 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock pin transition, TT | at most 60 ps | 28.6 ps, 12,960 pins | signoff clocks |
+| Transition and capacitance | 320 ps, 23.04 fF | none over; 285.9 ps and 15.6 fF at worst | signoff electrical |
+| Static IR drop | 3% per rail | 1.82% (12.7 mV) on VDD, 1.23% on VSS, at 114 mW (estimate: SRAM power from typical views) | signoff ir, power |
+| SLVT share | at most 35% of cells | 29.3% of 143,482 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 flops, flushed in shift mode | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 46.3% after routing | scripts/check_floorplan.tcl |
 | DRC, LVS | no violation beyond a stock block's | both passed; routing passed with no marker | signoff drc, lvs, routing |
@@ -115,29 +113,21 @@ content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run G of the
-sixth pass, read by the sign-off command and our own checks, unless
+Each of these stands in `signoff/pending` with its figure, from run H of the
+seventh pass, read by the sign-off command and our own checks, unless
 another run is named or the item says it has no row.
 
-- Hold misses by 0.7 ps at FF on two input port paths, worst
-  `s_axis_tdata[115]` to `u_ingress/data[115]`, 0.8 ps in all; hold at TT
-  and SS is met. The SDC counts its port budgets from the register nearest
-  the mean clock arrival when it is read, and every stage of the flow read
-  it before any parasitics: in run G's final session that register's early
-  arrival at FF was 237.3 ps, against 197.5 ps for sign-off's, so the flow
-  read this path's hold at +39.1 ps and the ECO repaired nothing on it. The
-  ECO's repair and the final stage now read the SDC after the extracted
-  parasitics (commit 8242c51), which read this hold at -1.0 ps and
-  setup at +8.3 ps, as sign-off did, on run G's final database; the clock
-  tree and global routing stages read it after their estimates (commit
-  885824b). No full run has been made with these changes. The hand-off
-  views still read the SDC before the SPEF (runs: sixth pass).
-- One pin is over the transition limit at SS, `u_network/_34219_/A2` at
-  326 ps against 320 ps, in both modes. Its net is not among those the ECO
-  changed: the ECO routes the whole block again inside its guides, and this
-  net came back longer (runs: sixth pass).
-- The clock tree misses insertion delay (285.9 to 388.4 ps against 350) and
-  skew (102.4 ps against 80) at SS with extracted parasitics. On run F's
+- Setup misses by 5.0 ps at SS on 13 endpoints, 34.0 ps in all. The five
+  paths that sign-off reports run from the input port `m_axis_tready` to
+  `u_egress/m_axis_tdata[82, 87, 92, 95, 98]`, through a hold buffer
+  (`hold11698`, 29.8 ps) that the ECO's hold repair put between the port
+  and its input buffer, under the 18 ps of hold uncertainty that registers
+  capturing from an input port take in the ECO. The ECO's setup rounds
+  remove no buffer. The flow's final stage read the same path at -4.4 ps
+  (runs: seventh pass).
+- The clock tree misses insertion delay (284.1 to 403.8 ps against 350) and
+  skew (119.8 ps against 80) at SS with extracted parasitics; the latest
+  sinks are in lane 0, the earliest in lane 3 (runs: seventh pass). On run F's
   final database, lane 0's gated tree alone spread its leaf buffers' outputs
   from 327 to 387 ps: one level-2 buffer drives eight loads over 40 by
   49 um (55.4 fF), and its far leaves came 96 ps after it, where the other
@@ -146,8 +136,8 @@ another run is named or the item says it has no row.
   (runs: sixth pass).
 - The rtl check failed in run F's full run, which shared the machine with
   CI and a timing session of ours, and passed alone on the same build and in
-  run G's full run, which had the machine to itself (runs: fifth full pass,
-  sixth pass). Its result depends on what runs beside it; no row.
+  the full runs G and H, which had the machine to itself (runs: fifth full
+  pass, sixth pass, seventh pass). Its result depends on what runs beside it; no row.
 - The clock tree stage is not repeatable: from the same placed database and
   thread count, run F's legalisation after the tree mirrored 42,480 cells
   and run E's 42,481 (runs: fourth full pass), and global routing then
@@ -162,18 +152,19 @@ another run is named or the item says it has no row.
   and is not taken (runs: third full pass).
 - Detailed routing holds about 40 GB after its first iteration, and its
   sessions read only the database and the layer range, at eight threads:
-  63 minutes and a peak of 43.9 GB in run F, and 54 and 64 minutes and 44.1
-  and 43.7 GB for the ECO's routing in runs F and G, so nothing large can
-  run beside them. Routing on the
+  63 and 57 minutes and peaks of 43.9 and 43.6 GB in runs F and H, and 54,
+  64 and 56 minutes and 44.1, 43.7 and 44.2 GB for the ECO's routing in
+  runs F, G and H, so nothing large can run beside them. Routing on the
   routed wires outgrows the memory, so the ECO removes every wire after its
   repair, the clock tree's too, and routes the block again inside the kept
   guides. Keeping the clock wires raised the router's first iteration from
   16,933 violations to 114,883 at 80% of the block, and was withdrawn
   (runs: fifth full pass). A full `make signoff` took 4 hours 19 minutes
-  in run F; the ECO's rounds took its repair from 8 to 21 minutes in run G
-  (runs: sixth pass).
+  in run F and 4 hours 7 minutes from placement on in run H; the ECO's
+  rounds took its repair from 8 to 21 minutes in run G and 19 minutes in
+  run H (runs: sixth pass, seventh pass).
 - CI takes 15 to 19 minutes from a clean clone with an empty home folder (commits
-  bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51 and 885824b), mostly in mutants,
+  bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b and bcdbe21), mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
