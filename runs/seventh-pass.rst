@@ -274,6 +274,23 @@ CI
 bcdbe21 in 1,112 s, while run H was in its clock tree and global routing
 stages.
 
+The port path on run H's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session of our own on run H's final database and SPEF, with the SDC read
+after the SPEF as the final stage reads it (scratch scripts, not kept):
+
+- All 12 endpoints that miss setup on that reading start at
+  ``m_axis_tready`` and end at ``u_egress/m_axis_tdata[82..98]``, from
+  -4.43 to -0.24 ps. Sign-off counted 13 with its own reference register.
+- The port's input buffer ``input1`` is a BUFx2 driving five loads, 18.1 fF,
+  at 80.7 ps of transition at SS. Swapped for a BUFx4f in that session,
+  with the extracted wires unchanged and no reroute, the three worst
+  endpoints read +15.2, +16.2 and +16.4 ps, and the worst hold from the
+  port at FF went from +29.6 ps (``u_egress/m_axis_tvalid``) to +21.0 ps.
+- The ECO's setup rounds resized 225 cells but not this buffer; why the
+  repair passed it by was not found in this pass.
+
 What run H decided
 ~~~~~~~~~~~~~~~~~~
 
@@ -289,8 +306,7 @@ What run H decided
   -4.4 ps, so the flow now sees what sign-off sees.
 - The clock tree does not repeat, and lane 0's latest sinks moved from
   388.4 ps in run G to 403.8 ps here.
-- Next: in the ECO, repair hold at the port registers at the load pins
-  rather than on the port's net, or size up the port's input buffer in the
-  setup rounds (``input1``, BUFx2 driving 18.1 fF at 80.7 ps), then close
-  the last picoseconds by ECO on run H's routed database; lane 0's clock
-  tree as in the sixth pass's record.
+- Next: find why the ECO's setup rounds leave the port's input buffers
+  unsized, and size them there (``input1`` to BUFx4f read +15.2 ps on run
+  H's final database), as a scripted ECO on run H's routed database; then
+  lane 0's clock tree as in the sixth pass's record.

@@ -123,8 +123,12 @@ another run is named or the item says it has no row.
   (`hold11698`, 29.8 ps) that the ECO's hold repair put between the port
   and its input buffer, under the 18 ps of hold uncertainty that registers
   capturing from an input port take in the ECO. The ECO's setup rounds
-  remove no buffer. The flow's final stage read the same path at -4.4 ps
-  (runs: seventh pass).
+  remove no buffer and left the port's input buffer, a BUFx2 at 80.7 ps of
+  transition, at its size. The flow's final stage read the same path at
+  -4.4 ps, and all 12 endpoints that it read as missing start at this port;
+  in a session of our own on the final database, that input buffer as a
+  BUFx4f read +15.2 ps on the worst of them, with no reroute, and hold from
+  the port at FF stayed met at +21.0 ps (runs: seventh pass).
 - The clock tree misses insertion delay (284.1 to 403.8 ps against 350) and
   skew (119.8 ps against 80) at SS with extracted parasitics; the latest
   sinks are in lane 0, the earliest in lane 3 (runs: seventh pass). On run F's
