@@ -272,7 +272,8 @@ CI
 
 ``.ci/run`` with an empty home folder passed from a clean clone of commit
 bcdbe21 in 1,112 s, while run H was in its clock tree and global routing
-stages.
+stages, and from a clean clone of commit dc9c2f0, which carries run H's
+pending rows and recorded figures, in 887 s after the sign-off run.
 
 The port path on run H's final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -168,7 +168,8 @@ another run is named or the item says it has no row.
   rounds took its repair from 8 to 21 minutes in run G and 19 minutes in
   run H (runs: sixth pass, seventh pass).
 - CI takes 15 to 19 minutes from a clean clone with an empty home folder (commits
-  bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b and bcdbe21), mostly in mutants,
+  bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b, bcdbe21 and
+  dc9c2f0), mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
