@@ -131,6 +131,16 @@ export ECO_SETUP_MARGIN_PS = 15
 # run F's database.
 export ECO_SETUP_ROUNDS = 6
 export ECO_SETUP_ROUND_GAIN_PS = 2
+# Sizing on the extracted values after the rounds (flow/eco_size.tcl): a
+# larger cell is taken when it gains its endpoint at least this much. A trial
+# took 0.05 s on the port path from m_axis_tready and 1.1 s in a lane's
+# datapath on run H's final database, so each sizing step stops after
+# ECO_SIZE_SECONDS, worst endpoints first; the passes end early when one
+# resizes nothing.
+export ECO_SIZE_MIN_GAIN_PS = 0.5
+export ECO_SIZE_PASSES = 3
+export ECO_SIZE_ENDPOINTS = 200
+export ECO_SIZE_SECONDS = 900
 # Registers that capture from an input port are repaired for hold with this
 # much more uncertainty, for the port budgets that sign-off reads at FF alone
 # (flow/eco_repair.tcl).

@@ -7,6 +7,7 @@
 # pass).
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_size.tcl]
 
 # The constraints are read once the extracted parasitics are, so that the
 # port budgets count from the register that sign-off would take.
@@ -194,6 +195,11 @@ for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
     break
   }
 }
+# What the rounds leave is sized on the extracted values (flow/eco_size.tcl),
+# before the electrical and hold repair below, which reads its result.
+size_on_extracted $::env(ECO_SETUP_MARGIN_PS)
+legalise_new_cells $before
+reread_extracted sized
 # A second electrical and hold repair, on the legalised cells: the setup
 # repair resizes cells after the first, legalisation moves them, and the
 # nets on them take new global routes. In
@@ -209,6 +215,13 @@ reread_extracted repaired_once
 repair_design_and_hold
 legalise_new_cells $before
 reread_extracted repaired
+# A hold buffer takes setup from the paths through it: in run H the one that
+# the first hold repair put between m_axis_tready and its input buffer took
+# 29.8 ps, and the rounds left it (runs: eighth pass). The repairs above add
+# hold buffers again, so a last sizing pass, which keeps hold, follows them.
+size_on_extracted $::env(ECO_SETUP_MARGIN_PS)
+legalise_new_cells $before
+reread_extracted sized_again
 
 # Nets to reroute: every net on a cell that is new, resized or moved
 set touched [dict create]

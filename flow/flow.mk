@@ -72,7 +72,7 @@ final: eco_route
 # 44 to 49 GB (runs: second and third full pass). The ECO's detailed routing,
 # like the stage before it, needs the whole machine.
 eco_repair: detail_route
-	@$(STAGE) $(BUILD_DIR)/eco_repair $(OR_COMMON) flow/eco_repair.tcl $(call stage_db,detail_route) \
+	@$(STAGE) $(BUILD_DIR)/eco_repair $(OR_COMMON) flow/eco_repair.tcl flow/eco_size.tcl $(call stage_db,detail_route) \
 		$(BUILD_DIR)/detail_route/drc.rpt -- env INPUT_DB=$(call stage_db,detail_route) \
 		ROUTE_DRC=$(BUILD_DIR)/detail_route/drc.rpt $(OPENROAD) flow/eco_repair.tcl
 
