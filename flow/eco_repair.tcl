@@ -110,6 +110,9 @@ proc port_capture_clock_pins {} {
   if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} $text -> base]} {
     error "no hold uncertainty for clk in $::env(SDC)"
   }
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk\]} $text -> setup]} {
+    error "no setup uncertainty for clk in $::env(SDC)"
+  }
   set inputs {}
   foreach port [all_inputs] {
     if {[get_name $port] ni {clk scan_en}} {
@@ -140,10 +143,19 @@ proc port_capture_clock_pins {} {
   if {![dict size $clock_pins]} {
     error "no register captures from an input port"
   }
-  return [list $base [dict values $clock_pins]]
+  return [list $base $setup [dict values $clock_pins]]
 }
-lassign [port_capture_clock_pins] base_hold port_clock_pins
+# A pin's own hold uncertainty leaves it with no setup uncertainty: OpenSTA
+# then takes neither the pin's nor the clock's for setup, so the setup
+# uncertainty is set on the pins as well. Without it, run H's ECO timed the
+# setup of the 344 registers that capture from input ports without the
+# clock's 27 ps, and passed by m_axis_tready's paths, which sign-off read at
+# -5.0 ps (runs:
+# eighth pass; a two-cell design in a session of our own showed the 27 ps
+# vanish when the pin's hold uncertainty was set).
+lassign [port_capture_clock_pins] base_hold base_setup port_clock_pins
 set_clock_uncertainty -hold [expr {$base_hold + $::env(ECO_PORT_HOLD_MARGIN_PS)}] $port_clock_pins
+set_clock_uncertainty -setup $base_setup $port_clock_pins
 puts "eco: [llength $port_clock_pins] registers capture from input ports, hold uncertainty [expr {$base_hold + $::env(ECO_PORT_HOLD_MARGIN_PS)}] ps there"
 
 proc repair_design_and_hold {} {
