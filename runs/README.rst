@@ -364,3 +364,27 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,363 (sign-off's cell area)
+   * - eighth pass, run I: run H's stages to detailed routing, then the ECO with sizing and the port registers' setup uncertainty, commit 260064c (record: eighth pass)
+     - ECO repair, four setup rounds and sizing (extracted values read again)
+     - +8.8
+     - 0
+     - +0.2 ps
+     - 
+     - no marker before the ECO
+     - 
+   * - eighth pass, run I
+     - ECO detailed routing; final, extracted (flow's reading)
+     - +5.3
+     - 0
+     - +4.8 ps
+     - 0
+     - no router marker
+     - 
+   * - eighth pass, run I
+     - full sign-off run, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +4.8 ps
+     - 
+     - routing, drc and lvs passed
+     - 18,364 (sign-off's cell area)
