@@ -11,33 +11,34 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: not signed off.** The last sign-off run is run H of the seventh
-pass (runs: seventh pass): `make signoff SIGNOFF_ARGS=--record THREADS=8`
-in a clean clone of commit bcdbe21 with an empty build folder, from
-synthesis through the ECO, GDS and hand-off views to every check of the
-sign-off command and our own checks. Its verdict is SIGNOFF FAIL, and `make`
-ended with status 2. Setup misses by 5.0 ps at SS on 13 endpoints, and the
-five that sign-off reports run from the input port `m_axis_tready`; hold is met at every corner (+5.3 ps at FF)
-and no pin is over a transition or capacitance limit. The electrical check
-failed only because its pending row had nothing left under it; the row is
-removed. All other checks of the command passed: rtl, routing, drc, lvs,
-ir, power, clocks, equiv, gatesim, bench, coverage, mutants and the rest.
-Our floorplan, scan flush and four-state reset checks passed and our clock
-tree check failed. Every open item is in `signoff/pending` with the run
-that gave it.
+**Status: SIGNOFF PASS from run I of the eighth pass, not from a clean
+build.** Run I (runs: eighth pass) took run H's stages up to detailed
+routing, whose inputs had not changed (their content stamps matched), and
+ran the ECO, final stage, GDS, hand-off views, every check of the sign-off
+command and our own checks on commit 318e7fa, with the machine to itself.
+The sign-off command's verdict is SIGNOFF PASS, 28 checks passed, and
+`make signoff` ended with status 0: setup +5.3 ps and hold +4.8 ps, no pin
+over a transition or capacitance limit, routing, DRC and LVS passed. A clean
+`make signoff` from an empty build folder on this commit has not been run;
+the clock tree stage does not repeat from run to run, so such a run may end
+elsewhere. Our floorplan, scan flush and four-state reset checks passed; our
+clock tree check fails its insertion delay and skew targets, and the design
+has 2.5 times its planned cell count. Every open item is in
+`signoff/pending` with the run that gave it.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: seventh pass, run H): eight sample banks in two rows, the
+The routed block (runs: eighth pass, run I): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
-Figures from the routed block are from run H of the seventh pass (a clean
-`make signoff` on commit bcdbe21), the last sign-off run, read by the
-sign-off command unless the run column names one of our own scripts.
+Figures from the routed block are from run I of the eighth pass (run H's
+stages to detailed routing, then the ECO on to sign-off on commit 318e7fa),
+the last sign-off run, read by the sign-off command unless the run column
+names one of our own scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,14 +49,14 @@ sign-off command unless the run column names one of our own scripts.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20, 3 survivors listed | signoff mutants |
 | Synthesised cells | about 52,000 planned, 156,000 ceiling | 130,416 (plan not met) | signoff size |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
-| Setup slack, SS, 5% OCV | 0 or better | -5.0 ps on 13 endpoints, 34.0 ps in all, the five reported from `m_axis_tready` (not met); +108.3 ps at TT | signoff slack |
-| Hold slack, FF | 0 or better | +5.3 ps; +14.5 ps at TT, +26.4 ps at SS | signoff slack |
-| Insertion delay | at most 350 ps at SS | 284.1 to 403.8 ps, mean 332.3 ps, extracted (not met); port registers at 308.3 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock skew | at most 80 ps at SS | 119.8 ps over all sinks (not met); 21.2 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock pin transition, TT | at most 60 ps | 28.6 ps, 12,960 pins | signoff clocks |
-| Transition and capacitance | 320 ps, 23.04 fF | none over; 285.9 ps and 15.6 fF at worst | signoff electrical |
+| Setup slack, SS, 5% OCV | 0 or better | +5.3 ps (lane 0); +120.8 ps at TT | signoff slack |
+| Hold slack, FF | 0 or better | +4.8 ps; +14.6 ps at TT, +26.6 ps at SS | signoff slack |
+| Insertion delay | at most 350 ps at SS | 284.7 to 407.2 ps, mean 332.9 ps, extracted (not met); port registers at 308.9 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock skew | at most 80 ps at SS | 122.5 ps over all sinks (not met); 21.6 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock pin transition, TT | at most 60 ps | 28.8 ps, 12,960 pins | signoff clocks |
+| Transition and capacitance | 320 ps, 23.04 fF | none over; 288.2 ps and 15.9 fF at worst | signoff electrical |
 | Static IR drop | 3% per rail | 1.82% (12.7 mV) on VDD, 1.23% on VSS, at 114 mW (estimate: SRAM power from typical views) | signoff ir, power |
-| SLVT share | at most 35% of cells | 29.3% of 143,482 cells | scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 29.3% of 143,483 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 flops, flushed in shift mode | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 46.3% after routing | scripts/check_floorplan.tcl |
 | DRC, LVS | no violation beyond a stock block's | both passed; routing passed with no marker | signoff drc, lvs, routing |
@@ -86,7 +87,7 @@ pictures) and Python 3 with numpy and pytest.
 |---|---|
 | `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
-| `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair in rounds on extracted parasitics, then detailed routing again inside the global routes), fill, the final database, netlist and SPEF, and the GDS |
+| `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair in rounds on extracted parasitics, gate sizing on the extracted values, then detailed routing again inside the global routes), fill, the final database, netlist and SPEF, and the GDS |
 | `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, SS and FF timing models, netlist, SPEF and both SDC files |
 | `make signoff` | rebuilds the block to GDS from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners, then our own checks (floorplan and scan rules with utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset) and their self-tests; hours, outside CI |
 | `make placed-image`, `make routed-image` | the layout pictures |
@@ -113,25 +114,32 @@ content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run H of the
-seventh pass, read by the sign-off command and our own checks, unless
+Each of these stands in `signoff/pending` with its figure, from run I of the
+eighth pass, read by the sign-off command and our own checks, unless
 another run is named or the item says it has no row.
 
-- Setup misses by 5.0 ps at SS on 13 endpoints, 34.0 ps in all. The five
-  paths that sign-off reports run from the input port `m_axis_tready` to
-  `u_egress/m_axis_tdata[82, 87, 92, 95, 98]`, through a hold buffer
-  (`hold11698`, 29.8 ps) that the ECO's hold repair put between the port
-  and its input buffer, under the 18 ps of hold uncertainty that registers
-  capturing from an input port take in the ECO. The ECO's setup rounds
-  remove no buffer and left the port's input buffer, a BUFx2 at 80.7 ps of
-  transition, at its size. The flow's final stage read the same path at
-  -4.4 ps, and all 12 endpoints that it read as missing start at this port;
-  in a session of our own on the final database, that input buffer as a
-  BUFx4f read +15.2 ps on the worst of them, with no reroute, and hold from
-  the port at FF stayed met at +21.0 ps (runs: seventh pass).
-- The clock tree misses insertion delay (284.1 to 403.8 ps against 350) and
-  skew (119.8 ps against 80) at SS with extracted parasitics; the latest
-  sinks are in lane 0, the earliest in lane 3 (runs: seventh pass). On run F's
+- Run I is not a clean build: its stages up to detailed routing are run
+  H's (commit bcdbe21; every later commit leaves their inputs unchanged),
+  and the ECO on was run again on commit 260064c. A clean `make signoff`
+  takes about 5 hours 30 minutes and has not been run on this commit. No
+  row; the sign-off command's verdict covers the build it read.
+- Setup holds by 5.3 ps at SS, in lane 0 (`u_lane[0]/c_im[10]` to
+  `u_lane[0]/part_ri[61]`). The ECO read the block at +8.8 ps, and its
+  reroute took 3.5 ps of that (runs: eighth pass). No row.
+- The ECO's repair gave the registers that capture from input ports 10 ps
+  more hold uncertainty with a pin-level `set_clock_uncertainty -hold`, and
+  OpenSTA then timed their setup with no uncertainty at all, so in run H
+  the ECO passed by paths from `m_axis_tready` that sign-off read at
+  -5.0 ps. The ECO now sets the setup uncertainty on those pins as well; a
+  two-cell design showed both the loss and the fix (runs: eighth pass). No
+  row.
+- The ECO's sizing on extracted values stops after 900 s per step and logs
+  the endpoints that it did not try; in run I it needed 329 s and 51 s.
+  Why the resizer's own rounds leave paths that one resize closes was not
+  found. No row.
+- The clock tree misses insertion delay (284.7 to 407.2 ps against 350) and
+  skew (122.5 ps against 80) at SS with extracted parasitics; the latest
+  sinks are in lane 0, the earliest in lane 3 (runs: eighth pass). On run F's
   final database, lane 0's gated tree alone spread its leaf buffers' outputs
   from 327 to 387 ps: one level-2 buffer drives eight loads over 40 by
   49 um (55.4 fF), and its far leaves came 96 ps after it, where the other
@@ -140,8 +148,8 @@ another run is named or the item says it has no row.
   (runs: sixth pass).
 - The rtl check failed in run F's full run, which shared the machine with
   CI and a timing session of ours, and passed alone on the same build and in
-  the full runs G and H, which had the machine to itself (runs: fifth full
-  pass, sixth pass, seventh pass). Its result depends on what runs beside it; no row.
+  the full runs G, H and I, which had the machine to itself (runs: fifth
+  full pass, sixth pass, seventh pass, eighth pass). Its result depends on what runs beside it; no row.
 - The clock tree stage is not repeatable: from the same placed database and
   thread count, run F's legalisation after the tree mirrored 42,480 cells
   and run E's 42,481 (runs: fourth full pass), and global routing then
@@ -157,8 +165,8 @@ another run is named or the item says it has no row.
 - Detailed routing holds about 40 GB after its first iteration, and its
   sessions read only the database and the layer range, at eight threads:
   63 and 57 minutes and peaks of 43.9 and 43.6 GB in runs F and H, and 54,
-  64 and 56 minutes and 44.1, 43.7 and 44.2 GB for the ECO's routing in
-  runs F, G and H, so nothing large can run beside them. Routing on the
+  64, 56 and 59 minutes and 44.1, 43.7, 44.2 and 43.9 GB for the ECO's
+  routing in runs F, G, H and I, so nothing large can run beside them. Routing on the
   routed wires outgrows the memory, so the ECO removes every wire after its
   repair, the clock tree's too, and routes the block again inside the kept
   guides. Keeping the clock wires raised the router's first iteration from
@@ -166,10 +174,11 @@ another run is named or the item says it has no row.
   (runs: fifth full pass). A full `make signoff` took 4 hours 19 minutes
   in run F and 4 hours 7 minutes from placement on in run H; the ECO's
   rounds took its repair from 8 to 21 minutes in run G and 19 minutes in
-  run H (runs: sixth pass, seventh pass).
+  run H, and its sizing to 27 minutes in run I (runs: sixth pass, seventh
+  pass, eighth pass).
 - CI takes 15 to 19 minutes from a clean clone with an empty home folder (commits
-  bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b, bcdbe21 and
-  dc9c2f0), mostly in mutants,
+  bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b, bcdbe21,
+  dc9c2f0 and d66c631), mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
