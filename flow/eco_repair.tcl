@@ -229,8 +229,9 @@ legalise_new_cells $before
 reread_extracted repaired
 # A hold buffer takes setup from the paths through it: in run H the one that
 # the first hold repair put between m_axis_tready and its input buffer took
-# 29.8 ps, and the rounds left it (runs: eighth pass). The repairs above add
-# hold buffers again, so a last sizing pass, which keeps hold, follows them.
+# 29.8 ps, and the rounds, which then timed those registers with no setup
+# uncertainty, left it (runs: eighth pass). The repairs above add hold
+# buffers again, so a last sizing pass, which keeps hold, follows them.
 size_on_extracted $::env(ECO_SETUP_MARGIN_PS)
 legalise_new_cells $before
 reread_extracted sized_again

@@ -2,12 +2,13 @@
 #
 # The resizer's setup repair times each net that it changes with an estimate
 # from the placement, and its rounds in run H's ECO stopped with 13.5 ps
-# still failing on the extracted reading. Among what it left were the paths
-# from the port m_axis_tready, whose input buffer, a BUFx2 driving 18.1 fF,
-# it never resized: sized to BUFx4f on run H's final database the worst of
-# them went from -4.4 ps to +15.2 ps (runs: eighth pass). A resize keeps
-# every net's pins, so the extracted values stay valid for the nets around
-# the cell and each trial here is timed as sign-off would time it.
+# still failing in lane 0 on the extracted reading; this sizing took the
+# same state to +8.8 ps with nine resizes (runs: eighth pass). A resize
+# keeps every net's pins, so the extracted values stay valid for the nets
+# around the cell and each trial here is timed as sign-off would time it:
+# on run H's final database, its port buffer input1 as BUFx4f read +15.22 ps
+# with the SPEF read over placement estimates, as here, and with the SPEF
+# alone.
 #
 # For each endpoint below the target, worst first, each combinational cell on
 # its worst path is tried at every larger or faster cell of its family that

@@ -261,3 +261,11 @@ What run I decided
   end elsewhere; it takes about 5 hours 30 minutes.
 - Next: a clean ``make signoff``; lane 0's clock tree (its far leaves
   behind ``clkbuf_2_1_0``, runs: sixth pass).
+
+After the run
+~~~~~~~~~~~~~
+
+Two comments in ``flow/eco_size.tcl`` and ``flow/eco_repair.tcl`` were
+corrected after run I to name the missing setup uncertainty as the cause;
+no command changed, but the ECO stage's content stamp did, so a build of a
+later commit redoes the ECO on.
