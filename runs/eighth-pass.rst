@@ -241,7 +241,9 @@ CI
 ~~
 
 ``.ci/run`` with an empty home folder passed from a clean clone of commit
-d66c631 in 887 s, while the first start's ECO ran.
+d66c631 in 887 s, while the first start's ECO ran, and from a clean clone
+of commit 77ce425, which carries run I's figures, in 926 s after the
+sign-off run.
 
 What run I decided
 ~~~~~~~~~~~~~~~~~~
