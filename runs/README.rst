@@ -388,3 +388,27 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,364 (sign-off's cell area)
+   * - ninth pass, run J: clean ``make signoff`` from an empty build folder on commit f11290f (record: ninth pass)
+     - clock tree; global routing (every database the same as run H's)
+     - -74.2
+     - -0.618
+     - -34.6 ps
+     - 0 (18.44% usage)
+     - 
+     - 30,801
+   * - ninth pass, run J
+     - ECO repair and routing; final, extracted (every database the same as run I's)
+     - +5.3
+     - 0
+     - +4.8 ps
+     - 0
+     - no router marker
+     - 
+   * - ninth pass, run J
+     - full sign-off run, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +4.8 ps
+     - 
+     - routing, drc and lvs passed
+     - 18,364 (sign-off's cell area)
