@@ -11,34 +11,32 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: SIGNOFF PASS from run I of the eighth pass, not from a clean
-build.** Run I (runs: eighth pass) took run H's stages up to detailed
-routing, whose inputs had not changed (their content stamps matched), and
-ran the ECO, final stage, GDS, hand-off views, every check of the sign-off
-command and our own checks on commit 318e7fa, with the machine to itself.
-The sign-off command's verdict is SIGNOFF PASS, 28 checks passed, and
-`make signoff` ended with status 0: setup +5.3 ps and hold +4.8 ps, no pin
-over a transition or capacitance limit, routing, DRC and LVS passed. A clean
-`make signoff` from an empty build folder on this commit has not been run;
-the clock tree stage does not repeat from run to run, so such a run may end
-elsewhere. Our floorplan, scan flush and four-state reset checks passed; our
-clock tree check fails its insertion delay and skew targets, and the design
-has 2.5 times its planned cell count. Every open item is in
-`signoff/pending` with the run that gave it.
+**Status: SIGNOFF PASS from a clean build, run J of the ninth pass.** Run J
+(runs: ninth pass) ran `make signoff` on commit f11290f from an empty build
+folder, with the machine to itself: every stage from synthesis to GDS and
+the hand-off views, every check of the sign-off command in both modes and
+corners, and our own checks. The sign-off command's verdict is SIGNOFF
+PASS, 28 checks passed, and `make signoff` ended with status 0: setup
++5.3 ps and hold +4.8 ps, no pin over a transition or capacitance limit,
+routing, DRC and LVS passed. The block is the one that run I of the eighth
+pass signed off, cell for cell and wire for wire. Our floorplan, scan flush
+and four-state reset checks passed; our clock tree check fails its
+insertion delay and skew targets, and the design has 2.5 times its planned
+cell count. Every open item is in `signoff/pending` with the run that gave
+it.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: eighth pass, run I): eight sample banks in two rows, the
+The routed block (runs: ninth pass, run J): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
-Figures from the routed block are from run I of the eighth pass (run H's
-stages to detailed routing, then the ECO on to sign-off on commit 318e7fa),
-the last sign-off run, read by the sign-off command unless the run column
-names one of our own scripts.
+Figures from the routed block are from run J of the ninth pass (a clean
+`make signoff` on commit f11290f), the last sign-off run, read by the
+sign-off command unless the run column names one of our own scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -114,15 +112,10 @@ content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run I of the
-eighth pass, read by the sign-off command and our own checks, unless
+Each of these stands in `signoff/pending` with its figure, from run J of the
+ninth pass, read by the sign-off command and our own checks, unless
 another run is named or the item says it has no row.
 
-- Run I is not a clean build: its stages up to detailed routing are run
-  H's (commit bcdbe21; every later commit leaves their inputs unchanged),
-  and the ECO on was run again on commit 260064c. A clean `make signoff`
-  takes about 5 hours 30 minutes and has not been run on this commit. No
-  row; the sign-off command's verdict covers the build it read.
 - Setup holds by 5.3 ps at SS, in lane 0 (`u_lane[0]/c_im[10]` to
   `u_lane[0]/part_ri[61]`). The ECO read the block at +8.8 ps, and its
   reroute took 3.5 ps of that (runs: eighth pass). No row.
@@ -134,12 +127,14 @@ another run is named or the item says it has no row.
   two-cell design showed both the loss and the fix (runs: eighth pass). No
   row.
 - The ECO's sizing on extracted values stops after 900 s per step and logs
-  the endpoints that it did not try; in run I it needed 329 s and 51 s.
+  the endpoints that it did not try; in runs I and J it needed 329 s and
+  51 s.
   Why the resizer's own rounds leave paths that one resize closes was not
   found. No row.
 - The clock tree misses insertion delay (284.7 to 407.2 ps against 350) and
   skew (122.5 ps against 80) at SS with extracted parasitics; the latest
-  sinks are in lane 0, the earliest in lane 3 (runs: eighth pass). On run F's
+  sinks are in lane 0, the earliest in lane 3 (runs: eighth pass, ninth
+  pass). On run F's
   final database, lane 0's gated tree alone spread its leaf buffers' outputs
   from 327 to 387 ps: one level-2 buffer drives eight loads over 40 by
   49 um (55.4 fF), and its far leaves came 96 ps after it, where the other
@@ -148,13 +143,15 @@ another run is named or the item says it has no row.
   (runs: sixth pass).
 - The rtl check failed in run F's full run, which shared the machine with
   CI and a timing session of ours, and passed alone on the same build and in
-  the full runs G, H and I, which had the machine to itself (runs: fifth
-  full pass, sixth pass, seventh pass, eighth pass). Its result depends on what runs beside it; no row.
+  the full runs G, H, I and J, which had the machine to itself (runs: fifth
+  full pass, sixth pass, seventh pass, eighth pass, ninth pass). Its result depends on what runs beside it; no row.
 - The clock tree stage is not repeatable: from the same placed database and
   thread count, run F's legalisation after the tree mirrored 42,480 cells
-  and run E's 42,481 (runs: fourth full pass), and global routing then
-  ended at -67.3 ps against -40.8 ps. No row; found by comparing the two
-  runs.
+  and run E's 42,481 (runs: fourth and fifth full passes), and global
+  routing then ended at -67.3 ps against -40.8 ps. No row; found by
+  comparing the two runs. Run J's clean build repeated run H's databases
+  byte for byte, the clock tree's too (runs: ninth pass), so the stage
+  repeats at times and not always.
 - The design has about 2.5 times the planned 52,000 cells. Most of them are the
   XOR and XNOR gates of the lane multipliers, the sixteen squarers of the peak
   search and the CORDIC adders (runs: trial synthesis), and 14,265 are
@@ -166,7 +163,8 @@ another run is named or the item says it has no row.
   sessions read only the database and the layer range, at eight threads:
   63 and 57 minutes and peaks of 43.9 and 43.6 GB in runs F and H, and 54,
   64, 56 and 59 minutes and 44.1, 43.7, 44.2 and 43.9 GB for the ECO's
-  routing in runs F, G, H and I, so nothing large can run beside them. Routing on the
+  routing in runs F, G, H and I (59 minutes and 43.9 GB in run J), so
+  nothing large can run beside them. Routing on the
   routed wires outgrows the memory, so the ECO removes every wire after its
   repair, the clock tree's too, and routes the block again inside the kept
   guides. Keeping the clock wires raised the router's first iteration from
@@ -174,8 +172,9 @@ another run is named or the item says it has no row.
   (runs: fifth full pass). A full `make signoff` took 4 hours 19 minutes
   in run F and 4 hours 7 minutes from placement on in run H; the ECO's
   rounds took its repair from 8 to 21 minutes in run G and 19 minutes in
-  run H, and its sizing to 27 minutes in run I (runs: sixth pass, seventh
-  pass, eighth pass).
+  run H, and its sizing to 27 minutes in run I. Run J's clean `make
+  signoff` took 4 hours 19 minutes, 64 minutes of it in the sign-off
+  command (runs: sixth pass, seventh pass, eighth pass, ninth pass).
 - CI takes 15 to 19 minutes from a clean clone with an empty home folder (commits
   bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b, bcdbe21,
   dc9c2f0, d66c631 and 77ce425), mostly in mutants,
