@@ -127,6 +127,12 @@ Own checks
    * - self-tests
      - passed: each check rejected its bad inputs
 
+CI
+~~
+
+``.ci/run`` with an empty home folder passed from a clean clone of commit
+44b51de, which carries run J's figures, in 975 s after the sign-off run.
+
 What run J decided
 ~~~~~~~~~~~~~~~~~~
 
