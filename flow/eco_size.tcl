@@ -51,9 +51,11 @@ proc eco_size_pin_names {cell} {
 # threshold voltage) with the same pins, larger in area or faster in
 # threshold voltage and not barred from repair. A cell grows at most to four
 # times its area, so that legalisation finds it room near where it stands.
-proc eco_size_candidates {master} {
-  if {[info exists ::eco_size_cache($master)]} {
-    return $::eco_size_cache($master)
+# With same_area set, only the faster threshold voltages of the same cell
+# qualify: they have its layout, so a routed block needs no new wires.
+proc eco_size_candidates {master {same_area 0}} {
+  if {[info exists ::eco_size_cache($master,$same_area)]} {
+    return $::eco_size_cache($master,$same_area)
   }
   set candidates {}
   if {[regexp {^([A-Za-z0-9]+?)x([0-9p]+[a-z]*)_ASAP7_75t_(R|L|SL)$} $master -> family]} {
@@ -83,6 +85,9 @@ proc eco_size_candidates {master} {
       if {$other_area <= $area && $other_rank == $rank || $other_area > 4 * $area} {
         continue
       }
+      if {$same_area && $other_area != $area} {
+        continue
+      }
       lappend candidates [list $name $other_area $other_rank]
     }
   }
@@ -93,7 +98,7 @@ proc eco_size_candidates {master} {
     lappend sorted [lindex $entry 0]
   }
   set candidates $sorted
-  set ::eco_size_cache($master) $candidates
+  set ::eco_size_cache($master,$same_area) $candidates
   return $candidates
 }
 
@@ -134,7 +139,7 @@ proc eco_size_endpoint_slack {pin} {
 
 # Returns the number of cells resized; writes one line per resize to the log.
 # Slacks are in ps throughout.
-proc size_on_extracted {target} {
+proc size_on_extracted {target {same_area 0}} {
   set min_gain $::env(ECO_SIZE_MIN_GAIN_PS)
   set hold_target $::env(HOLD_MARGIN_PS)
   set resized 0
@@ -172,7 +177,7 @@ proc size_on_extracted {target} {
       foreach inst_name $cells {
         set inst [get_cells $inst_name]
         set master [get_property [get_property $inst liberty_cell] name]
-        set candidates [eco_size_candidates $master]
+        set candidates [eco_size_candidates $master $same_area]
         if {![llength $candidates]} {
           continue
         }
