@@ -479,9 +479,8 @@ edge, and ``clk``, ``rst_n``, ``done``, ``error`` and the scan pins on the
 south edge. Signals route on M1 to M7. M8 and M9 carry only power.
 
 One clock, ``clk``, enters at the south edge near the centre and is built as a
-balanced tree routed on M6 and M7. Their wires have about 0.6 times the
-resistance of M5 per micron, and on M5 one 171 um branch net alone gave 75 ps
-of the skew. The SRAM clock pins hang on the register tree. Insertion delay must stay under 350 ps at SS and skew under 80 ps; the
+balanced tree routed on M5 and above. The SRAM clock pins hang on the register
+tree. Insertion delay must stay under 350 ps at SS and skew under 80 ps; the
 flow measures both with its own script and reports the arrival at each port
 register group.
 
