@@ -145,10 +145,6 @@ export ECO_SIZE_MIN_GAIN_PS = 0.5
 export ECO_SIZE_PASSES = 3
 export ECO_SIZE_ENDPOINTS = 200
 export ECO_SIZE_SECONDS = 900
-# The final stage swaps cells to a faster threshold voltage on the extracted
-# values where an endpoint is below this margin (flow/final.tcl). Sign-off
-# read setup within 0.1 ps of the final stage in run J.
-export FINAL_SWAP_MARGIN_PS = 2
 # Registers that capture from an input port are repaired for hold with this
 # much more uncertainty, for the port budgets that sign-off reads at FF alone
 # (flow/eco_repair.tcl).

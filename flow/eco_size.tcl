@@ -51,11 +51,9 @@ proc eco_size_pin_names {cell} {
 # threshold voltage) with the same pins, larger in area or faster in
 # threshold voltage and not barred from repair. A cell grows at most to four
 # times its area, so that legalisation finds it room near where it stands.
-# With same_area set, only the faster threshold voltages of the same cell
-# qualify: they have its layout, so a routed block needs no new wires.
-proc eco_size_candidates {master {same_area 0}} {
-  if {[info exists ::eco_size_cache($master,$same_area)]} {
-    return $::eco_size_cache($master,$same_area)
+proc eco_size_candidates {master} {
+  if {[info exists ::eco_size_cache($master)]} {
+    return $::eco_size_cache($master)
   }
   set candidates {}
   if {[regexp {^([A-Za-z0-9]+?)x([0-9p]+[a-z]*)_ASAP7_75t_(R|L|SL)$} $master -> family]} {
@@ -85,9 +83,6 @@ proc eco_size_candidates {master {same_area 0}} {
       if {$other_area <= $area && $other_rank == $rank || $other_area > 4 * $area} {
         continue
       }
-      if {$same_area && $other_area != $area} {
-        continue
-      }
       lappend candidates [list $name $other_area $other_rank]
     }
   }
@@ -98,7 +93,7 @@ proc eco_size_candidates {master {same_area 0}} {
     lappend sorted [lindex $entry 0]
   }
   set candidates $sorted
-  set ::eco_size_cache($master,$same_area) $candidates
+  set ::eco_size_cache($master) $candidates
   return $candidates
 }
 
@@ -139,7 +134,7 @@ proc eco_size_endpoint_slack {pin} {
 
 # Returns the number of cells resized; writes one line per resize to the log.
 # Slacks are in ps throughout.
-proc size_on_extracted {target {same_area 0}} {
+proc size_on_extracted {target} {
   set min_gain $::env(ECO_SIZE_MIN_GAIN_PS)
   set hold_target $::env(HOLD_MARGIN_PS)
   set resized 0
@@ -177,7 +172,7 @@ proc size_on_extracted {target {same_area 0}} {
       foreach inst_name $cells {
         set inst [get_cells $inst_name]
         set master [get_property [get_property $inst liberty_cell] name]
-        set candidates [eco_size_candidates $master $same_area]
+        set candidates [eco_size_candidates $master]
         if {![llength $candidates]} {
           continue
         }

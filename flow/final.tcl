@@ -9,6 +9,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+write_db [stage_path $::env(DESIGN).odb]
+write_def [stage_path $::env(DESIGN).def]
+write_verilog -remove_cells $::env(FILL_CELLS) [stage_path $::env(DESIGN).v]
+
 # Extracted timing
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
@@ -22,20 +26,6 @@ foreach corner {slow fast} {
 }
 read_constraints $::env(SDC)
 report_port_reference
-
-# Threshold voltage swaps on the routed wires
-# The ECO's detailed routing can lose setup that its repair read: 30 ps in
-# run K, where a net of the repair's came back longer than its estimate. A
-# faster threshold voltage of the same cell has the same layout, so the
-# endpoints still below the margin take such swaps here, timed on the SPEF
-# just written, which they leave valid (flow/eco_size.tcl).
-source [file join [file dirname [info script]] eco_size.tcl]
-set swapped [size_on_extracted $::env(FINAL_SWAP_MARGIN_PS) 1]
-puts "final: $swapped cells swapped to a faster threshold voltage"
-
-write_db [stage_path $::env(DESIGN).odb]
-write_def [stage_path $::env(DESIGN).def]
-write_verilog -remove_cells $::env(FILL_CELLS) [stage_path $::env(DESIGN).v]
 report_timing_summary [stage_path timing.txt]
 report_worst_slack -min
 report_tns -min

@@ -62,7 +62,7 @@ detail_route: global_route
 		env INPUT_DB=$(call stage_db,global_route) $(OPENROAD) flow/detail_route.tcl
 
 final: eco_route
-	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl flow/eco_size.tcl $(call stage_db,eco_route) -- \
+	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl $(call stage_db,eco_route) -- \
 		env INPUT_DB=$(call stage_db,eco_route) $(OPENROAD) flow/final.tcl
 
 # ECO on the routed database, in two sessions: repair on extracted
