@@ -57,7 +57,7 @@ export TAP_DISTANCE = 25
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 export SIGNAL_LAYERS = M2-M7
-export CLOCK_LAYERS = M6-M7
+export CLOCK_LAYERS = M5-M7
 
 # Scan
 export SCAN_CHAINS = 16
@@ -77,18 +77,14 @@ export CAP_MARGIN_PCT = 10
 
 # Clock tree
 # SLVT buffers shorten the insertion delay of a tree over 13,000 flops.
-# The tree is routed on M6 and M7, whose wires have about 0.62 times the
-# resistance of M5 in the platform's layer figures. Run J's tree, routed
-# mostly on M5, spread its sinks from 284.7 to 407.2 ps, and 75 ps of lane 0's
-# latest branch was the resistance of one 171 um net. With every clock net's
-# extracted resistance scaled by 0.62, the same tree read 272.7 to 364.4 ps.
-# The second full pass's extraction gave 26.8 ohm and 0.152 fF per routed
-# micron on M5 and M6, with 16% more routed length than the placement
-# estimate (scripts/clock_wire_rc.py). Scaled by the platform's 12.2 ohm per
-# micron on M6 and M7 against 16.8 on that pass's mix of two parts M5 to one
-# of M6, the estimate is 22.6 ohm and 0.176 fF per estimated micron, until an
-# extraction of the new tree gives its own figures.
-export CLOCK_WIRE_RES = 0.0226
+# Clock wires are estimated with the resistance and capacitance per micron
+# that the second full pass's extracted tree gave over its 76 nets longer than
+# 60 um: 26.8 ohm and 0.152 fF per routed micron, with 16% more routed length
+# than the placement estimate, so 31.1 ohm and 0.176 fF per estimated micron.
+# M5's 19.3 ohm and 0.172 fF, used until then, had left lane 0's longest
+# branch at half its extracted delay, and the routed skew at 141.6 ps against
+# 79.2 ps estimated. scripts/clock_wire_rc.py computes these figures.
+export CLOCK_WIRE_RES = 0.0311
 export CLOCK_WIRE_CAP = 0.176
 export CLOCK_PORT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -105,7 +101,7 @@ export CLOCK_SKEW_MAX_PS = 80
 export HOLD_MARGIN_PS = 10
 
 # Routing
-# Signals stay on M2 to M7 and the clock on M6 and M7; M8 and M9 carry power.
+# Signals stay on M2 to M7 and the clock on M5 to M7; M8 and M9 carry power.
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # Global routing repairs and routes again this many times (flow/global_route.tcl):
 # a second round read worse setup and hold than the first in the trials.
