@@ -412,3 +412,27 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,364 (sign-off's cell area)
+   * - tenth pass, run K: clock tree on M6 and M7, commit 19f13c6 (record: tenth pass)
+     - clock tree; global routing
+     - -113.3
+     - -1.525
+     - -1.9 ps
+     - 0 (18.37% usage)
+     - 
+     - 30,702
+   * - tenth pass, run K
+     - ECO repair and routing; final, extracted, before the swaps
+     - -19.8 (+10.3 on the ECO's reading)
+     - -0.031
+     - +5.7 ps
+     - 0
+     - no router marker
+     - 
+   * - tenth pass, run K: final stage with threshold voltage swaps, commit 058c1a0 (reverted)
+     - full sign-off run, SIGNOFF FAIL
+     - +9.5
+     - 0
+     - +5.7 ps
+     - 
+     - routing, drc and lvs failed (7,678 M3 corner spacing, 48,899 V1 enclosure)
+     - 18,274 (sign-off's cell area)

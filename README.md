@@ -140,7 +140,10 @@ another run is named or the item says it has no row.
   49 um (55.4 fF), and its far leaves came 96 ps after it, where the other
   level-2 buffers' leaves came 31 to 56 ps after theirs. The tree builder
   balanced them on its estimate, on which that branch was not the latest
-  (runs: sixth pass).
+  (runs: sixth pass). Run K routed the tree on M6 and M7 and read 280.5 to
+  356.7 ps (skew 76.2 ps) with our check, but sign-off failed routing, DRC
+  and LVS on that layout for a cause not yet found, so the change was
+  reverted (runs: tenth pass).
 - The rtl check failed in run F's full run, which shared the machine with
   CI and a timing session of ours, and passed alone on the same build and in
   the full runs G, H, I and J, which had the machine to itself (runs: fifth
