@@ -88,10 +88,12 @@ gds: final
 		env DEF=$(BUILD_DIR)/final/$(DESIGN).def flow/gds.sh
 
 # Hand-off views
-# The abstract LEF and the SS model come from one session, the FF model from
-# another. The netlist, SPEF and SDC are the final stage's and the project's.
+# The abstract LEF and the SS models come from one session, the FF models
+# from another. The GDS, the netlist and the SPEF are the final stage's; the
+# text views, the clock arrival table and the two netlists are written by
+# the project's hand-off targets (Makefile), in the form that is committed.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-handoff_corner = @$(STAGE) $(BUILD_DIR)/handoff_$(1) $(OR_COMMON) flow/handoff.tcl $(BUILD_DIR)/final/$(DESIGN).odb \
+handoff_corner = @$(STAGE) $(BUILD_DIR)/handoff_$(1) $(OR_COMMON) flow/handoff.tcl scripts/model_derates.py $(BUILD_DIR)/final/$(DESIGN).odb \
 	$(BUILD_DIR)/final/$(DESIGN).spef -- env INPUT_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
 	SPEF=$(BUILD_DIR)/final/$(DESIGN).spef HANDOFF_CORNER=$(1) $(OPENROAD) flow/handoff.tcl
 
@@ -100,10 +102,8 @@ handoff: gds
 	$(call handoff_corner,fast)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/handoff_slow/$(DESIGN).lef $(BUILD_DIR)/handoff_slow/$(DESIGN)_slow.lib \
-		$(BUILD_DIR)/handoff_fast/$(DESIGN)_fast.lib $(BUILD_DIR)/gds/$(DESIGN).gds \
-		$(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/gds/$(DESIGN).gds $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).spef $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-views-build handoff-netlists
 
 ci-flow: global_place
 	@$(STAGE) $(BUILD_DIR)/ci $(OR_COMMON) flow/ci_checks.tcl $(call stage_db,global_place) -- \

@@ -42,6 +42,9 @@ foreach pin $pins {
     lappend faults "trial pin $pin is not in the LEF"
   }
 }
+if {[liberty_pins $::env(TRIAL_EARLY_LIB) $::env(DESIGN)] ne $lib_pins} {
+  lappend faults "the early model's pins differ from the late model's"
+}
 if {![llength $supplies]} {
   lappend faults "the LEF has no supply pins"
 }
@@ -162,7 +165,10 @@ close $handle
 foreach lib $::env(TRIAL_CELL_LIBS) {
   read_liberty $lib
 }
-read_liberty $::env(TRIAL_LIB)
+# The late library times the maximum paths and the early one the minimum
+# paths, as an integrator reads them.
+read_liberty -max $::env(TRIAL_LIB)
+read_liberty -min $::env(TRIAL_EARLY_LIB)
 read_verilog $verilog
 link_design trial
 

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Self-test of the hand-off trial: a slow model with one clock-to-output arc
-# moved must fail the trial on that figure alone.
+# Self-test of the hand-off trial: a slow late model with one clock-to-output
+# arc moved must fail the trial on that figure alone.
 # Usage: handoff_trial_selftest.sh BUILD_DIR HANDOFF_DIR OUT
 set -u
 
@@ -16,7 +16,7 @@ python3 scripts/shift_liberty_arc.py "$views/pga_slow.lib" "$out/pga_slow.lib" "
 
 # Both runs time the slow corner with the same inputs but the model.
 run_trial() {
-  env TRIAL_CORNER=slow TRIAL_LIB="$1" TRIAL_LEF="$views/pga.lef" TRIAL_CELL_LIBS="$SLOW_LIBS" \
+  env TRIAL_CORNER=slow TRIAL_LIB="$1" TRIAL_EARLY_LIB="$views/pga_slow_early.lib" TRIAL_LEF="$views/pga.lef" TRIAL_CELL_LIBS="$SLOW_LIBS" \
     TRIAL_ARRIVALS="$views/clock_arrivals.csv" TRIAL_REFERENCE="$build/port_timing_slow/ports.csv" \
     TRIAL_OUT="$2" LIMITS=signoff/pga.limits.toml TRIAL_TOLERANCE_PS="$TRIAL_TOLERANCE_PS" \
     sta -no_init -no_splash -exit scripts/handoff_trial.tcl > "$2.log" 2>&1
@@ -32,8 +32,8 @@ if [ ! -f "$out/clean/trial_slow.csv" ] || [ ! -f "$out/shifted/trial_slow.csv" 
 fi
 
 # Figures that moved, with their verdict and change
-# The arc is the pin's only clock-to-output arc, so both its late and early
-# figures move, by the shift times the late and early derates.
+# The arc is in the late model only, so only the late figure moves, by the
+# shift times the late derate.
 moved=$(paste -d, "$out/clean/trial_slow.csv" "$out/shifted/trial_slow.csv" | awk -F, '
   $2 != $8 || $3 != $9 { print "unmatched rows"; exit }
   { delta = $12 - $6; if (delta > 0.05 || delta < -0.05) printf "%s,%s,%s,%.1f\n", $8, $9, $7, delta }')
@@ -43,10 +43,10 @@ if [ "$shifted_status" -eq 0 ]; then
   echo "FAIL self-test: the trial passed the model with $pin moved by $shift_ps ps"
   status=1
 fi
-expected=$(printf '%s\n' "$pin,clock to output late" "$pin,clock to output early")
+expected="$pin,clock to output late"
 found=$(printf '%s\n' "$moved" | cut -d, -f1,2)
 if [ "$found" != "$expected" ]; then
-  echo "FAIL self-test: expected only the clock-to-output figures of $pin to move"
+  echo "FAIL self-test: expected only the late clock-to-output figure of $pin to move"
   status=1
 fi
 if printf '%s\n' "$moved" | awk -F, -v shift="$shift_ps" '$3 != "FAIL" || $4 < 0.9 * shift || $4 > 1.1 * shift { bad = 1 } END { exit !bad }'; then

@@ -8,7 +8,8 @@ views=$1
 out=$2
 rm -rf "$out"
 mkdir -p "$out/committed"
-cp "$views"/pga.lef "$views"/pga_slow.lib "$views"/pga_fast.lib "$views"/func.sdc "$views"/shift.sdc \
+cp "$views"/pga.lef "$views"/pga_slow.lib "$views"/pga_slow_early.lib "$views"/pga_fast.lib \
+  "$views"/pga_fast_early.lib "$views"/func.sdc "$views"/shift.sdc \
   "$views"/clock_arrivals.csv "$out/committed/" || exit 1
 
 # The first table value of the fast model, one digit longer

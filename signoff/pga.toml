@@ -35,3 +35,21 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Hand-off views: the committed abstract, timing models, constraints and
+# clock arrival table equal the ones that make handoff has just built.
+[[rebuilt]]
+committed = "handoff/pga.lef"
+built = "build/pga/handoff/pga.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/pga/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/pga/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/clock_arrivals.csv"
+built = "build/pga/handoff/clock_arrivals.csv"
