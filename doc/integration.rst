@@ -27,8 +27,12 @@ begins with a line that names its generator.
      - abstract with the outline, the signal and supply pins and the
        obstructions
    * - ``pga_slow.lib``, ``pga_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written by
-       OpenSTA from the final database and its extracted parasitics
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) for the
+       late paths, written by OpenSTA from the final database and its
+       extracted parasitics, with the block's derate shares on the setup and
+       hold arcs
+   * - ``pga_slow_early.lib``, ``pga_fast_early.lib``
+     - the same models for the early paths, with early clock-to-output arcs
    * - ``func.sdc``, ``shift.sdc``
      - the block's constraints of the functional and the scan shift mode
    * - ``clock_arrivals.csv``
@@ -116,8 +120,8 @@ The LEF obstructs M1 to M9 and the threshold-voltage layers from y = 0 to
 291.623 um over the full width, so the top may not route over the block on
 any layer and reaches it only at the pins. A strip of 2.14 um along the north
 edge is left open by the abstract writer. The block has no cells there, but
-whether its layout holds no shape in the strip was not checked, so we ask the
-top to treat the whole outline as blocked. The LEF gives no halo. The block
+whether its layout holds no shape in the strip was not checked, so the top
+should treat the whole outline as blocked. The LEF gives no halo. The block
 itself keeps 2.16 um between its outline and its rows.
 
 Clock
@@ -198,10 +202,37 @@ mode every port has 1000 ps each way at 200 MHz.
 Timing models
 -------------
 
-We timed the LEF and both models in a small wrapper with OpenSTA and compared
-them with the block's own extracted timing at the same pins (the hand-off
-trial, ``make handoff-trial``). The wrapper puts a neighbour register on five
-input stream pins, ``s_axis_tready``, four output stream pins,
+Each corner has two models: ``pga_slow.lib`` and ``pga_fast.lib`` for the
+maximum (late) paths, ``pga_slow_early.lib`` and ``pga_fast_early.lib`` for
+the minimum (early) paths. A top reads them as it reads any cell's late and
+early views, for example ``read_liberty -max pga_slow.lib`` and
+``read_liberty -min pga_slow_early.lib`` in OpenSTA. OpenSTA writes each
+corner's model in a session of its own, from the final database with its
+extraction and from the functional SDC without its ``set_driving_cell`` and
+``set_load``: the writer counts the clock port's driving cell into every arc
+and the SDC's load into the output arcs, whose tables then add the top's own
+load a second time.
+
+The writer sets the SDC's derates aside and gives each output one
+clock-to-output arc, the late one. The flow completes the models in two
+ways (``scripts/model_derates.py``):
+
+* Setup and hold. A top's derates scale delay arcs but not checks, so each
+  input's setup and hold arcs carry the block's own derate share: the
+  difference between the block's derated and underated figures at that pin,
+  20 to 36 ps at SS.
+* Early clock-to-output. The early models' arcs are the late arcs moved, per
+  transition, by the block's underated early arrival less its late one at
+  that pin, -17 to -27 ps at SS.
+
+The clock-to-output arcs are underated. The top applies its own cell derate
+to them, as to any cell; with the block's 5% each way it reads the block's
+own derated figures.
+
+The hand-off trial (``make handoff-trial``) times the LEF and both models of
+a corner in a small wrapper with OpenSTA and compares them with the block's
+own extracted timing at the same pins. The wrapper puts a neighbour register
+on five input stream pins, ``s_axis_tready``, four output stream pins,
 ``m_axis_tready``, ``done``, ``error`` and ``rst_n``, clocks each neighbour at
 its group's mean arrival from the table less the driving cell's share, and
 drives and loads the pins as the budgets assume. It carries the block's clock
@@ -210,56 +241,23 @@ Each figure is counted from the clock edge at the ``clk`` pin, and the
 block's own is timed without a driving cell, as the models are written. The
 LEF and the models agree on all 301 signal pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 36
+On run L's final database all 28 figures at SS and all 28 at FF lie within
+the tolerance of 3 ps: setup and hold within 0.1 ps, clock-to-output within
+0.5 ps. The tolerance covers the models' rounding and the interpolation of
+their load tables and stays well below the 10 ps of hold margin that the
+flow repairs to. The trial's self-test moves one clock-to-output arc of the
+SS model by 20 ps and sees the trial fail on that figure alone.
 
-   * - Figure at the pin
-     - Model less block, SS (ps)
-     - Model less block, FF (ps)
-     - Cause
-   * - input setup, latest arrival
-     - +22.9 to +35.4
-     - +14.4 to +23.1
-     - no derates
-   * - input hold, earliest arrival
-     - -21.9 to -24.1
-     - -14.5 to -16.0
-     - no derates
-   * - clock to output, late
-     - +14.6 to +15.9
-     - +6.7 to +7.3
-     - the 5 fF load counted twice
-   * - clock to output, early
-     - +30.8 to +36.8
-     - +17.7 to +20.4
-     - one arc, of the latest path
-
-The trial fails. None of its 28 figures at either corner lies within the
-tolerance of 3 ps. The tolerance covers the models' rounding and the interpolation of
-their load tables, which we measured at under 0.5 ps, and stays well below
-the 10 ps of hold margin that the flow repairs to.
-
-The models are not fit for sign-off at the top as written. OpenSTA writes
-them with the SDC's derates set aside, and the input figures equal the
-block's without derates to within 0.1 ps, 14 to 35 ps optimistic for setup
-and hold. Derates that the top applies reach the models' delay arcs but not
-their checks. The models carry one clock-to-output arc a pin, of the latest
-path, which the top reads for the earliest path too, so the top reads hold at
-the neighbours 18 to 37 ps optimistic. The clock-to-output arcs also count
-the SDC's 5 fF output load twice, once in the path that they are measured on
-and once in their load table. Written from the SDC without its ``set_load``
-in separate sessions, the arcs of ``m_axis_tdata[0]`` came 13.6 to 15.4 ps
-lower at SS, and the late figures of all seven output pins of the trial then
-matched the block within 0.4 ps at SS and at FF. The early figures stayed 19
-to 25 ps optimistic at SS and 11 to 14 ps at FF.
+The setup and hold shares are measured on the block at the SDC's input
+transition, at the same pins that the trial then reads, so at those pins the
+trial checks that the shares reach the arcs, not an independent figure. The
+clock-to-output figures rest on the writer's arcs, the top's derates and the
+early shifts, and are independent of the block's derated figures. At other
+input transitions and loads the shares are constant offsets on the writer's
+tables, which was not checked against the block.
 
 The models also list ``VDD`` and ``VSS`` as plain input pins, where the LEF
 has them as supply pins.
-
-Until the models are rewritten we ask the top to close the boundary on the
-port budgets, which the block met at sign-off with its derates, and to read
-the models' figures with these errors in mind.
 
 Reset
 -----
@@ -311,7 +309,9 @@ The block holds ten SRAM macros: eight ``fakeram_256x128`` banks, one
 ``fakeram_256x64`` accumulator and one ``fakeram7_256x32`` phase memory. Only
 a typical Liberty view exists for them, which both corners read, so their
 arcs carry a derate of 10% each way and every figure that rests on them is an
-estimate. The timing models leave that derate out with the others.
+estimate. The derate shares on the models' setup and hold arcs are measured
+with every derate of the SDC, the SRAMs' included. The clock-to-output arcs
+are underated and take the top's derate instead.
 
 Power and static drop
 ---------------------
@@ -328,15 +328,16 @@ What was not checked
 --------------------
 
 * The models' figures at the ports outside the trial's 14 pins, and the scan
-  pins in either mode.
-* The netlists' connectivity against the final database. For run J we read
-  the logical netlist into OpenSTA, where it links against the SS views with
+  pins in either mode; and the models at other input transitions and loads
+  than the budgets assume.
+* The netlists' connectivity against the final database. For run J the logical
+  netlist was read into OpenSTA, where it links against the SS views with
   143,493 instances and no warning, and the physical one into OpenROAD with
   the abstracts of the kit, where it holds the same 1,269,230 instances with
   the same masters as the final database. No LVS was run with either.
 * A top-level DRC or LVS with the abstract, the GDS or the physical netlist.
-* Whether any port path passes an SRAM, whose 10% derate the models leave
-  out.
+* Whether any output path passes an SRAM, whose 10% derate the
+  clock-to-output arcs would leave to the top's derate of 5%.
 * Whether the layout holds any shape in the open north strip of the abstract.
 * Timing at TT, and the shift mode's models (the models are of the
   functional mode).

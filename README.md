@@ -14,7 +14,7 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 **Status: SIGNOFF PASS from a clean build, run L of the eleventh pass.** Run
 L (runs: eleventh pass) ran `make signoff` on commit ec641d7 from an empty
 build folder: every stage from synthesis to GDS and the hand-off views,
-every check of the sign-off command in both modes and corners, and our own
+every check of the sign-off command in both modes and corners, and the project's own
 checks. The sign-off command's verdict is SIGNOFF PASS, 29 checks passed
 with the die-area goal among them, and `make signoff` ended with status 0.
 Every database that run L wrote is equal to run J's of the ninth pass, byte for byte, and the GDS differs only in its
@@ -39,7 +39,7 @@ on the south edge. Supply nets are hidden.
 Figures from the routed block are from run L of the eleventh pass (a clean
 `make signoff` on commit ec641d7), the last sign-off run, whose block is run
 J's of the ninth pass, read by the sign-off command unless the run column
-names one of our own scripts.
+names one of the project's own scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -90,10 +90,10 @@ pictures) and Python 3 with numpy and pytest.
 | `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
 | `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair in rounds on extracted parasitics, gate sizing on the extracted values, then detailed routing again inside the global routes), fill, the final database, netlist and SPEF, and the GDS |
-| `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, SS and FF timing models, netlist, SPEF and both SDC files |
-| `make handoff-views` | rebuilds the committed views of `handoff/` from the final database into `build/pga/handoff/` with the clock arrival table, and compares them byte for byte (`handoff-views-renew` copies them back, `handoff-netlists` adds the logical and physical netlists) |
-| `make handoff-trial` | checks that the abstract and both models agree on the pins, times the models in a wrapper with OpenSTA at SS and FF and compares them with the block's own port timing; `handoff-trial-selftest` and `handoff-views-selftest` show both checks failing on a bad input |
-| `make signoff` | rebuilds the block to GDS from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners, then our own checks (floorplan and scan rules with utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset) and their self-tests; hours, outside CI |
+| `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, late and early timing models at SS and FF, both SDC files, the clock arrival table, the final netlist, the logical and physical netlists, and the SPEF |
+| `make handoff-views` | rebuilds the committed views of `handoff/` from the final database into `build/pga/handoff/` and compares them byte for byte (`handoff-views-compare` compares only, `handoff-views-renew` copies them back) |
+| `make handoff-trial` | checks that the abstract and the models agree on the pins, times the models in a wrapper with OpenSTA at SS and FF and compares them with the block's own port timing; `handoff-trial-selftest` and `handoff-views-selftest` show both checks failing on a bad input |
+| `make signoff` | rebuilds the block to GDS and the hand-off views from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners (the committed hand-off views among them), then the project's own checks (floorplan and scan rules with utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset, hand-off views and trial) and their self-tests; hours, outside CI |
 | `make placed-image`, `make routed-image` | the layout pictures |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `python3 model/focus_study.py` | the focusing figures of the model note |
@@ -108,10 +108,10 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog of the engine, one module a file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench cases and the bad inputs of our own checks |
+| `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the Yosys and OpenROAD flow, stage by stage |
-| `scripts/` | our own checks and their self-tests: floorplan and scan rules, clock tree, scan flush, four-state reset, hand-off trial; the hand-off's port timing and netlists |
+| `scripts/` | the project's own checks and their self-tests: floorplan and scan rules, clock tree, scan flush, four-state reset, hand-off trial; the hand-off's port timing, model derates and netlists |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, unit interfaces, verification plan, model note, design review, integration guide |
 | `handoff/` | the committed small hand-off views (abstract, timing models, SDC, clock arrival table), which `make handoff-views` rebuilds and compares |
@@ -120,16 +120,17 @@ content of its inputs changes.
 ## Open items and known weaknesses
 
 Each of these stands in `signoff/pending` with its figure, from run L of the
-eleventh pass (run J's block), read by the sign-off command and our own
+eleventh pass (run J's block), read by the sign-off command and the project's own
 checks, unless another run is named or the item says it has no row.
 
-- The hand-off timing models fail the hand-off trial at SS and FF: none of
-  its 28 figures at either corner comes within 3 ps of the block's own timing. The
-  models carry no derates (inputs 14 to 35 ps optimistic), one
-  clock-to-output arc a pin for both the late and the early path (early 18
-  to 37 ps optimistic), and count the 5 fF output load twice (late 6.7 to
-  15.9 ps pessimistic). The integration guide gives the figures (run J).
-  The views and the trial are not yet part of `make signoff`. No row.
+- The hand-off models' setup and hold arcs carry the block's derate share,
+  measured at the SDC's input transition on the same pins that the hand-off
+  trial reads, so there the trial checks that the shares reach the arcs,
+  not an independent figure; at other transitions the shares are constant
+  offsets that were not checked against the block. The clock-to-output
+  figures are independent and came within 0.5 ps (doc: integration guide,
+  section Timing models). The models list `VDD` and `VSS` as plain inputs.
+  No row.
 - Setup holds by 5.3 ps at SS, in lane 0 (`u_lane[0]/c_im[10]` to
   `u_lane[0]/part_ri[61]`). The ECO read the block at +8.8 ps, and its
   reroute took 3.5 ps of that (runs: eighth pass). No row.
