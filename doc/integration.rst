@@ -6,8 +6,8 @@ clock, ``clk``, closed at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It sits
 between the backprojection engine, which feeds its input stream on the west
 edge, and the NoC bridge, which takes its output stream on the east edge. The
 clock, reset, flags and scan pins are on the south edge. Every figure below
-comes from run J of the ninth pass, a clean build of commit f11290f that gave
-SIGNOFF PASS, and will be renewed from the release build.
+comes from run M of the twelfth pass, the clean build of release 1.0 (doc:
+release 1.0), which gave SIGNOFF PASS, unless another run is named.
 
 Views
 -----
@@ -129,23 +129,23 @@ Clock
 
 ``clk`` enters on M5 at x = 117.708 um on the south edge and drives a
 buffered tree of 824 cells through 10 to 14 levels to 12,960 flops and the ten
-SRAM clock pins. The pin presents 1.92 to 2.50 fF to the top's tree (pins and
-wire of the port net, run J). The block was timed with a
+SRAM clock pins (run J). The pin presents 1.92 to 2.50 fF to the top's tree
+(pins and wire of the port net). The block was timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input, ``clk`` included, and no other
 input transition. That cell gives the clock 17.5 to 19.4 ps of transition at
 the port net's load at SS and 8.7 to 10.0 ps at FF, and with the port net it
 takes 5.6 ps (late) of every arrival at SS and 3.1 ps at FF.
 
-The insertion delay at SS is 284.7 to 407.2 ps (late, from the clock edge at
-the pin) and the skew over all sinks 122.5 ps, against targets of 350 and
-80 ps that run J does not meet. Both stand open in the pending list.
+The insertion delay at SS is 287.2 to 375.6 ps (late, from the clock edge at
+the pin) and the skew over all sinks 88.5 ps, against targets of 350 and
+80 ps that run M does not meet. Both stand open in the pending list.
 
 The clock arrival table gives, for each port group and for all flops
 together, the earliest, mean and latest arrival, late and early, at SS and
 FF. Its rows for the ``clk`` port net give the driving cell's share. At SS,
-the block captures the input stream at a mean of 342.2 ps late and launches
-the output stream at 351.2 ps. The port budgets below count from the budget
-reference register, the flop whose arrival (332.6 ps late and 285.1 ps early
+the block captures the input stream at a mean of 343.0 ps late and launches
+the output stream at 352.9 ps. The port budgets below count from the budget
+reference register, the flop whose arrival (334.0 ps late and 284.7 ps early
 at SS) lies nearest the mean over all flops. The table names the flop that a
 session of one corner chooses. A session that times both corners at once, as
 the flow's stages do, chooses another flop near the mean. A neighbour whose
@@ -220,10 +220,10 @@ ways (``scripts/model_derates.py``):
 * Setup and hold. A top's derates scale delay arcs but not checks, so each
   input's setup and hold arcs carry the block's own derate share: the
   difference between the block's derated and underated figures at that pin,
-  20 to 36 ps at SS.
+  20 to 34 ps at SS.
 * Early clock-to-output. The early models' arcs are the late arcs moved, per
   transition, by the block's underated early arrival less its late one at
-  that pin, -17 to -27 ps at SS.
+  that pin, -17 to -29 ps at SS.
 
 The clock-to-output arcs are underated. The top applies its own cell derate
 to them, as to any cell; with the block's 5% each way it reads the block's
@@ -241,9 +241,9 @@ Each figure is counted from the clock edge at the ``clk`` pin, and the
 block's own is timed without a driving cell, as the models are written. The
 LEF and the models agree on all 301 signal pins.
 
-On run L's final database all 28 figures at SS and all 28 at FF lie within
+On run M's final database all 28 figures at SS and all 28 at FF lie within
 the tolerance of 3 ps: setup and hold within 0.1 ps, clock-to-output within
-0.5 ps. The tolerance covers the models' rounding and the interpolation of
+0.5 ps (run L's gave the same). The tolerance covers the models' rounding and the interpolation of
 their load tables and stays well below the 10 ps of hold margin that the
 flow repairs to. The trial's self-test moves one clock-to-output arc of the
 SS model by 20 ps and sees the trial fail on that figure alone.
@@ -317,9 +317,9 @@ Power and static drop
 ---------------------
 
 At TT in the functional mode, over the sustained workload of 75,648 ns, the
-block takes 114.2 mW, of which 49.9 mW is in the SRAMs and 15.2 mW in the
+block takes 114.0 mW, of which 49.9 mW is in the SRAMs and 15.1 mW in the
 clock network. Leakage is 1.86 mW. The static drop, with ideal supplies at the
-22 M9 pin shapes, is 1.82% (12.7 mV) on ``VDD`` and 1.23% (8.64 mV) on
+22 M9 pin shapes, is 1.80% (12.6 mV) on ``VDD`` and 1.28% (8.96 mV) on
 ``VSS``, against a limit of 3%. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the SRAMs count only the power
 that their views and the sign-off limits give them.
@@ -336,6 +336,8 @@ What was not checked
   the abstracts of the kit, where it holds the same 1,269,230 instances with
   the same masters as the final database. No LVS was run with either.
 * A top-level DRC or LVS with the abstract, the GDS or the physical netlist.
+* Flat timing of the block inside a top. A top that times the block flat
+  may read hold inside it a few picoseconds worse than the block alone.
 * Whether any output path passes an SRAM, whose 10% derate the
   clock-to-output arcs would leave to the top's derate of 5%.
 * Whether the layout holds any shape in the open north strip of the abstract.

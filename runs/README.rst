@@ -499,3 +499,31 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,364 (sign-off's cell area)
+   * - twelfth pass, run M: clean ``make signoff`` from an empty build folder
+       on commit d8d48a0, the release build (record: twelfth pass)
+     - clock tree; global routing (placement equal to run L's; the tree
+       stage mirrored one cell fewer)
+     - -83.1
+     - -1.605
+     - -12.8 ps
+     - 0 (18.43% usage)
+     - 
+     - 30,766
+   * - twelfth pass, run M
+     - ECO repair and routing; final, extracted
+     - +5.6
+     - 0
+     - +4.9 ps
+     - 0
+     - no router marker
+     - 
+   * - twelfth pass, run M
+     - full sign-off run on the release commit 1e13db6, SIGNOFF PASS (30
+       checks, the committed hand-off views among them), and
+       ``--release``, SIGNOFF PASS
+     - +5.6
+     - 0
+     - +4.9 ps
+     - 
+     - routing, drc and lvs passed
+     - 18,338 (sign-off's cell area)

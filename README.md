@@ -11,35 +11,39 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: SIGNOFF PASS from a clean build, run L of the eleventh pass.** Run
-L (runs: eleventh pass) ran `make signoff` on commit ec641d7 from an empty
-build folder: every stage from synthesis to GDS and the hand-off views,
-every check of the sign-off command in both modes and corners, and the project's own
-checks. The sign-off command's verdict is SIGNOFF PASS, 29 checks passed
-with the die-area goal among them, and `make signoff` ended with status 0.
-Every database that run L wrote is equal to run J's of the ninth pass, byte for byte, and the GDS differs only in its
-time stamps, so the figures below are run J's and run L's alike. Setup holds
-by +5.3 ps and hold by +4.8 ps, no pin is over a transition or capacitance
-limit, and routing, DRC and LVS passed. The die is fixed at 235.44 x
-293.76 um. Our floorplan, scan flush and four-state reset checks passed; our
-clock tree check fails its insertion delay and skew targets after three
-attempts, which stays open in `signoff/pending`. The commits after ec641d7
-change the documents, the records, the pending list's wording, and add the
-hand-off and trial targets and scripts, which `make signoff` does not run.
+**Version 1.0. Status: SIGNOFF PASS from a clean build, run M of the
+twelfth pass, on the release commit 1e13db6 (tag `v1.0`).** Run M (runs:
+twelfth pass) ran `make signoff THREADS=8` from an empty build folder in a
+fresh clone of d8d48a0: every stage from synthesis to GDS and the hand-off
+views, every check of the sign-off command in both modes and corners, and
+the project's own checks. 1e13db6 differs from d8d48a0 only in the
+committed hand-off views, which were renewed from run M's own hand-off
+folder before its sign-off run started, so the sign-off command read
+1e13db6. Its verdict is SIGNOFF PASS, 30 checks passed with the goals and
+the committed views among them, and `make signoff` ended with status 0.
+Setup holds by +5.6 ps and hold by +4.9 ps, no pin is over a transition or
+capacitance limit, and routing, DRC and LVS passed. The die is fixed at
+235.44 x 293.76 um. The project's floorplan, scan flush, four-state reset,
+hand-off views and hand-off trial checks passed; the clock tree check fails
+its insertion delay and skew targets, which stays open in `signoff/pending`.
+`signoff run signoff/pga.toml --release` on run M's build gave SIGNOFF
+PASS as well; the sign-off command does not judge the project's own clock
+tree check, so release 1.0 carries that open item. The
+commits after 1e13db6 add the release notes (doc: release 1.0), the
+records, this status, the pending row's figures and the layout picture.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: eleventh pass, run L; its pixels equal run J's): eight sample banks in two rows, the
+The routed block (runs: twelfth pass, run M): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
-Figures from the routed block are from run L of the eleventh pass (a clean
-`make signoff` on commit ec641d7), the last sign-off run, whose block is run
-J's of the ninth pass, read by the sign-off command unless the run column
-names one of the project's own scripts.
+Figures from the routed block are from run M of the twelfth pass (a clean
+`make signoff` on the release commit), read by the sign-off command unless
+the run column names one of the project's own scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,21 +52,23 @@ names one of the project's own scripts.
 | Bench runs matching the model | 12 of 12 | 12 of 12, also on both netlists | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | signoff coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20, 3 survivors listed | signoff mutants |
-| Cells | about 143,000 placed (specification, section Size); at most 156,000 synthesised | 130,416 synthesised, 143,483 placed | signoff size |
+| Cells | about 143,000 placed (specification, section Size); at most 156,000 synthesised | 130,416 synthesised, 143,061 placed | signoff size |
 | Die area | at most 69,163 um2, fixed at RTL freeze | 69,162.9 um2 (235.44 x 293.76 um) | signoff size, scripts/check_floorplan.tcl |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
-| Setup slack, SS, 5% OCV | 0 or better | +5.3 ps (lane 0); +120.8 ps at TT | signoff slack |
-| Hold slack, FF | 0 or better | +4.8 ps; +14.6 ps at TT, +26.6 ps at SS | signoff slack |
-| Insertion delay | at most 350 ps at SS | 284.7 to 407.2 ps, mean 332.9 ps, extracted (not met); port registers at 308.9 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock skew | at most 80 ps at SS | 122.5 ps over all sinks (not met); 21.6 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
-| Clock pin transition, TT | at most 60 ps | 28.8 ps, 12,960 pins | signoff clocks |
-| Transition and capacitance | 320 ps, 23.04 fF | none over; 288.2 ps and 15.9 fF at worst | signoff electrical |
-| Static IR drop | 3% per rail | 1.82% (12.7 mV) on VDD, 1.23% on VSS, at 114 mW (estimate: SRAM power from typical views) | signoff ir, power |
-| SLVT share | at most 35% of cells | 29.3% of 143,483 cells | scripts/check_floorplan.tcl |
+| Setup slack, SS, 5% OCV | 0 or better | +5.6 ps (lane 0); +123.1 ps at TT | signoff slack |
+| Hold slack, FF | 0 or better | +4.9 ps; +12.7 ps at TT, +24.4 ps at SS | signoff slack |
+| Insertion delay | at most 350 ps at SS | 287.2 to 375.6 ps, mean 333.3 ps, extracted (not met); port registers at 309.3 ps on average by the sign-off command | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock skew | at most 80 ps at SS | 88.5 ps over all sinks (not met); 22.2 ps at the port registers, against 44.5 ps | scripts/check_clock_tree.tcl, signoff clocks |
+| Clock pin transition, TT | at most 60 ps | 29.0 ps, 12,960 pins | signoff clocks |
+| Transition and capacitance | 320 ps, 23.04 fF | none over; 255.6 ps and 16.5 fF at worst | signoff electrical |
+| Static IR drop | 3% per rail | 1.80% (12.6 mV) on VDD, 1.28% on VSS, at 114.0 mW (estimate: SRAM power from typical views) | signoff ir, power |
+| SLVT share | at most 35% of cells | 29.5% of 143,061 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 flops, flushed in shift mode | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 46.3% after routing | scripts/check_floorplan.tcl |
 | DRC, LVS | no violation beyond a stock block's | both passed; routing passed with no marker | signoff drc, lvs, routing |
 | Netlist against the RTL | proved or simulated equal | passed; equal to the synthesised netlist by proof (signoff equiv) | signoff rtl, equiv |
+| Hand-off views | committed views equal the built ones | 8 of 8 equal (abstract, four timing models, two SDC files, clock arrival table) | signoff rebuilt, make handoff-views-compare |
+| Hand-off trial | the models within 3 ps of the block at the trial's pins | 28 of 28 figures at SS and 28 of 28 at FF | make handoff-trial |
 
 ## RTL freeze
 
@@ -113,15 +119,23 @@ content of its inputs changes.
 | `flow/` | the Yosys and OpenROAD flow, stage by stage |
 | `scripts/` | the project's own checks and their self-tests: floorplan and scan rules, clock tree, scan flush, four-state reset, hand-off trial; the hand-off's port timing, model derates and netlists |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, unit interfaces, verification plan, model note, design review, integration guide |
+| `doc/` | specification, interface, unit interfaces, verification plan, model note, design review, integration guide, release notes |
 | `handoff/` | the committed small hand-off views (abstract, timing models, SDC, clock arrival table), which `make handoff-views` rebuilds and compares |
 | `runs/` | the run table and the records of runs that decided something |
 
+## Closed and open
+
+Closed in release 1.0: every target in the table above except the clock
+tree's insertion delay and skew, every check of the sign-off command at the
+release bars, and the project's own floorplan, scan flush, four-state reset,
+hand-off views and hand-off trial checks with their self-tests (run M).
+Open: the `clock_tree` row of `signoff/pending` and the weaknesses below.
+
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run L of the
-eleventh pass (run J's block), read by the sign-off command and the project's own
-checks, unless another run is named or the item says it has no row.
+Each of these stands in `signoff/pending` with its figure, from run M of the
+twelfth pass, read by the sign-off command and the project's own checks,
+unless another run is named or the item says it has no row.
 
 - The hand-off models' setup and hold arcs carry the block's derate share,
   measured at the SDC's input transition on the same pins that the hand-off
@@ -131,9 +145,10 @@ checks, unless another run is named or the item says it has no row.
   figures are independent and came within 0.5 ps (doc: integration guide,
   section Timing models). The models list `VDD` and `VSS` as plain inputs.
   No row.
-- Setup holds by 5.3 ps at SS, in lane 0 (`u_lane[0]/c_im[10]` to
-  `u_lane[0]/part_ri[61]`). The ECO read the block at +8.8 ps, and its
-  reroute took 3.5 ps of that (runs: eighth pass). No row.
+- Setup holds by 5.6 ps at SS, in lane 0 (`u_lane[0]/x_im[7]` to
+  `u_lane[0]/part_ii[40]`). The ECO read the block at +5.2 ps and the
+  reroute gave 0.4 ps back (runs: twelfth pass); in runs I, J and L the
+  reroute took 3.5 ps (runs: eighth pass, eleventh pass). No row.
 - The ECO's repair gave the registers that capture from input ports 10 ps
   more hold uncertainty with a pin-level `set_clock_uncertainty -hold`, and
   OpenSTA then timed their setup with no uncertainty at all, so in run H
@@ -146,9 +161,10 @@ checks, unless another run is named or the item says it has no row.
   51 s.
   Why the resizer's own rounds leave paths that one resize closes was not
   found. No row.
-- The clock tree misses insertion delay (284.7 to 407.2 ps against 350) and
-  skew (122.5 ps against 80) at SS with extracted parasitics; the latest
-  sinks are in lane 0, the earliest in lane 3. Three attempts were judged at
+- The clock tree misses insertion delay (287.2 to 375.6 ps against 350) and
+  skew (88.5 ps against 80) at SS with extracted parasitics; run L's tree
+  read 284.7 to 407.2 ps and 122.5 ps, with its latest sinks in lane 0 and
+  its earliest in lane 3. Three attempts were judged at
   the tree stage with the clock nets routed and extracted alone: wider
   trunk wires, which the kit's extraction reads at the narrow width's
   resistance; clock gates cloned by location, which added 13 ps of skew; and
@@ -160,7 +176,8 @@ checks, unless another run is named or the item says it has no row.
   failures came from its final stage writing the database after extraction,
   which drops the router's patches, not from the layers (runs: analysis after
   the tenth pass). The next full build takes those layers with the tree
-  builder's double-spacing rule on every net above the leaves.
+  builder's double-spacing rule on every net above the leaves; run M, the
+  release build, kept run L's flow and was not that build.
 - The rtl check failed in run F's full run, which shared the machine with
   CI and a timing session of ours, and passed alone on the same build and in
   the full runs G, H, I and J, which had the machine to itself (runs: fifth
@@ -168,15 +185,19 @@ checks, unless another run is named or the item says it has no row.
   was not kept, so whether a time-out started the failure is not known. Its
   time doubled from run I to run J with the same verdict, so
   `signoff/pga.toml` sets `patience = 2`. No row.
-- From run H on, every clean build has repeated the last one stage by stage:
-  run L's databases equal run J's byte for byte and its GDS differs only in
-  time stamps, and the tree stage at four threads on run J's placed database
-  gave run J's tree database (runs: eleventh pass, clock tree attempts). Runs
-  E and F, from the same placed database, had parted at the tree stage's
-  legalisation by one mirrored cell (runs: fifth full pass); the cause was
-  not found, and their databases are not kept. No row.
+- The tree stage is not repeatable. Runs H, J and L repeated each other
+  stage by stage (run L's databases equal run J's byte for byte), but run M,
+  on the same flow and placed database, mirrored 42,466 cells in the tree
+  stage's legalisation against run L's 42,467, as runs E and F had parted
+  by one mirrored cell before (runs: twelfth pass, fifth full pass). CI ran
+  beside run M's tree stage; whether load changes its result was not
+  tested. Every
+  later database and the hand-off models and clock arrival table differ, so
+  a later clean build may not rebuild the committed views, and the
+  `rebuilt` check would then fail. The cause was not found. No row.
 - The requirements estimated about 52,000 placed cells; the routed block has
-  143,483 (130,416 synthesised), and the specification now plans that size
+  143,061 (130,416 synthesised; run L had 143,483), and the specification
+  now plans that size
   (section Size). The area-recovery candidates, a shared squarer array in the
   peak search, narrower CORDIC datapaths and the network's multiplexers, are
   not taken under the freeze.
@@ -205,10 +226,13 @@ checks, unless another run is named or the item says it has no row.
   run H, and its sizing to 27 minutes in run I. Run J's clean `make
   signoff` took 4 hours 19 minutes, 64 minutes of it in the sign-off
   command, and run L's 4 hours 39 minutes with studies beside its early stages (runs:
-  sixth pass, seventh pass, eighth pass, ninth pass, eleventh pass).
+  sixth pass, seventh pass, eighth pass, ninth pass, eleventh pass). In
+  run M detailed routing took 55 minutes and 43.3 GB and the ECO's routing
+  55 minutes and 43.8 GB, and the flow reached the sign-off command after
+  3 hours 6 minutes (runs: twelfth pass).
 - CI takes 15 to 19 minutes from a clean clone with an empty home folder (commits
   bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b, bcdbe21,
-  dc9c2f0, d66c631, 77ce425, 44b51de and 9585713), mostly in mutants,
+  dc9c2f0, d66c631, 77ce425, 44b51de, 9585713 and d8d48a0), mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
