@@ -15,8 +15,10 @@ the committed hand-off views under ``handoff/``. These were renewed from
 run M's own hand-off folder after ``make handoff`` wrote it and before run
 M's sign-off run started, so the sign-off command and the project's own
 checks read 1e13db6. No stage of the flow reads ``handoff/``. The commits
-after 1e13db6 add these notes, the records, the README's status and the
-layout picture.
+after 1e13db6 add these notes, the records, the README's status, run M's
+figures in the integration guide and in the pending row's wording, and
+the layout picture; none of them changes what ``make signoff`` builds or
+checks, though the sign-off command reads the pending list.
 
 Verdicts
 --------
