@@ -39,7 +39,7 @@ Verdicts
   in the pending list, which the sign-off command's release bars do not
   read for the project's own checks.
 - CI (``.ci/run`` from a clean clone with an empty home folder) passed on
-  d8d48a0 in 894 s.
+  d8d48a0 in 894 s and on 5ae1845, which adds these notes, in 1,153 s.
 
 Hand-off views
 --------------

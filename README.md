@@ -232,7 +232,7 @@ unless another run is named or the item says it has no row.
   3 hours 6 minutes (runs: twelfth pass).
 - CI takes 15 to 19 minutes from a clean clone with an empty home folder (commits
   bb992a8, 1178cd2, 42a2e31, ec3367f, 8242c51, 885824b, bcdbe21,
-  dc9c2f0, d66c631, 77ce425, 44b51de, 9585713 and d8d48a0), mostly in mutants,
+  dc9c2f0, d66c631, 77ce425, 44b51de, 9585713, d8d48a0 and 5ae1845), mostly in mutants,
   synthesis and the power grid.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run). Bit 4 of the latency
