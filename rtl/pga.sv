@@ -85,6 +85,7 @@ module pga
 
   pga_ingress u_ingress (
     .clk          (clk),
+    .rst_n        (rst_n),
     .rst          (rst[LeafIngress]),
     .scan_en      (scan_en),
     .s_axis_tdata (s_axis_tdata),
@@ -126,6 +127,7 @@ module pga
 
   pga_egress u_egress (
     .clk          (clk),
+    .rst_n        (rst_n),
     .rst          (rst[LeafEgress]),
     .scan_en      (scan_en),
     .start        (egress_start),

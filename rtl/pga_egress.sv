@@ -8,6 +8,7 @@ module pga_egress #(
   parameter int DEPTH = 5
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -68,6 +69,22 @@ module pga_egress #(
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [COUNT-1:0] fifo_count;
+  logic valid;
+  logic hold_retimed;
+  logic hold_staged;
+
+  // Port hold
+  // The leaf reset reaches this unit three edges after rst_n is sampled low,
+  // so the port's own copy of the first two reset stages closes the handshake
+  // from the first edge. Keep stops synthesis from merging these registers
+  // with the reset tree's, which sit far from the east edge.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hold_retimed <= !rst_n;
+    hold_staged <= hold_retimed;
+  end
+
+  assign m_axis_tvalid = valid && !hold_retimed && !hold_staged;
 
   // Read issue
   // A beat of phases takes its credit at its first bin, and its other seven
@@ -146,7 +163,7 @@ module pga_egress #(
       first_valid <= 1'b0;
       if ((state == IDLE) && start) begin
         first_pending <= 1'b1;
-      end else if (first_pending && pop && !m_axis_tvalid) begin
+      end else if (first_pending && pop && !valid) begin
         first_pending <= 1'b0;
         first_valid <= 1'b1;
       end
@@ -242,7 +259,7 @@ module pga_egress #(
 
   // Output FIFO
   assign push = patch_valid_beat || phase_valid_beat || status_valid_beat;
-  assign pop = (fifo_count != '0) && (!m_axis_tvalid || m_axis_tready);
+  assign pop = (fifo_count != '0) && (!valid || transfer);
 
   always_comb begin
     if (patch_valid_beat) begin
@@ -281,11 +298,11 @@ module pga_egress #(
   // Output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axis_tvalid <= 1'b0;
+      valid <= 1'b0;
     end else if (pop) begin
-      m_axis_tvalid <= 1'b1;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      valid <= 1'b1;
+    end else if (transfer) begin
+      valid <= 1'b0;
     end
   end
 

@@ -6,6 +6,7 @@
 // busy and returned to idle.
 module pga_ingress (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -57,6 +58,22 @@ module pga_ingress (
   logic final_beat;
   logic good_patch;
   logic bad_packet;
+  logic ready;
+  logic hold_retimed;
+  logic hold_staged;
+
+  // Port hold
+  // The leaf reset reaches this unit three edges after rst_n is sampled low,
+  // so the port's own copy of the first two reset stages closes the handshake
+  // from the first edge. Keep stops synthesis from merging these registers
+  // with the reset tree's, which sit far from the west edge.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hold_retimed <= !rst_n;
+    hold_staged <= hold_retimed;
+  end
+
+  assign s_axis_tready = ready && !hold_retimed && !hold_staged;
 
   // Beat decode
   assign transfer = s_axis_tvalid && s_axis_tready;
@@ -115,7 +132,7 @@ module pga_ingress (
     if (rst) begin
       state <= IDLE;
       beat <= '0;
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
       host_wr_en <= 1'b0;
       patch_done <= 1'b0;
       error_pulse <= 1'b0;
@@ -126,7 +143,7 @@ module pga_ingress (
       end else if (patch_beat) begin
         beat <= beat + 11'd1;
       end
-      s_axis_tready <= (state_next == IDLE) || (state_next == PATCH) || (state_next == DROP);
+      ready <= (state_next == IDLE) || (state_next == PATCH) || (state_next == DROP);
       host_wr_en <= patch_beat;
       patch_done <= good_patch;
       error_pulse <= bad_packet;
