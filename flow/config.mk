@@ -41,12 +41,12 @@ export TIE_HI = TIEHIx1_ASAP7_75t_L H
 export TIE_LO = TIELOx1_ASAP7_75t_L L
 
 # Floorplan
-# The outline is fixed at RTL freeze: 235.44 x 293.76 um, the die that run J
-# of the ninth pass had sized from 46% utilization at an aspect ratio of 1.25
-# (the synthesised cell area times 1.15 for scan flops, taps and repair, plus
-# the macros). The floorplan check holds the final utilization to 46 +- 5%.
-export DIE_WIDTH = 235.44
-export DIE_HEIGHT = 293.76
+# The outline is fixed at RTL freeze: 231.12 x 276.48 um, whose 226.8 x
+# 272.16 um core the synthesised cells, taps and macros of the frozen RTL fill
+# to 46%, at an aspect ratio of 1.20. The floorplan check measures that start
+# on the floorplan database and holds the final utilization to 46 +- 5%.
+export DIE_WIDTH = 231.12
+export DIE_HEIGHT = 276.48
 export UTILIZATION_PCT = 46
 export UTILIZATION_BAND_PCT = 5
 export CORE_MARGIN = 2.16
