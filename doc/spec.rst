@@ -526,12 +526,15 @@ Sign-off bars the synthesised netlist at 156,000 cells.
 Floorplan and clocking
 ----------------------
 
-The outline is fixed at RTL freeze at 235.44 x 293.76 um (69,163 um2). It was
-sized from the frozen RTL's synthesis so that cells, taps and macros fill 46%
-of the core at an aspect ratio of 1.25, and the floorplan takes it as given
-from then on, so that a change in synthesis or in the ECO cannot move it. The
-core is the die less 2.16 um on each side, and the final utilization must stay
-within 46 +- 5%. The banks ring the
+The outline is fixed at RTL freeze at 231.12 x 276.48 um (63,899 um2), an
+aspect ratio of 1.20. The core is the die less 2.16 um on each side, 226.8 x
+272.16 um on the grid of the power straps. It is sized so that the frozen
+RTL's synthesised cells (15,808 um2), the taps and the macro outlines
+(12,289 um2) fill 46% of the core at the floorplan, before scan replacement and
+repair (28,406 um2 of 61,726). The floorplan takes the outline as given, so
+that a change in synthesis or in the ECO cannot move it. The floorplan check
+measures that starting utilization on the floorplan database, and holds the
+final utilization within 46 +- 5%. The banks ring the
 centre in two rows of two pairs, pairs 0 and 1 in the north row and pairs 2 and
 3 in the south row. The two banks of a pair face each other across a vertical
 channel, one of them mirrored, so the channel holds their read and write
