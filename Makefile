@@ -10,7 +10,7 @@ early: place
 	signoff run signoff/pga.toml --early $(call stage_db,place) --out build/signoff/pga.early
 
 check-floorplan: place
-	env CHECK_DB=$(call stage_db,place) $(OPENROAD) scripts/check_floorplan.tcl
+	env CHECK_DB=$(call stage_db,place) FLOORPLAN_DB=$(call stage_db,floorplan) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-selftest:
 	scripts/check_floorplan_selftest.sh
@@ -48,7 +48,7 @@ signoff: handoff routed-image
 	exit $$status
 
 check-final-floorplan:
-	env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	env CHECK_DB=$(FINAL_DB) FLOORPLAN_DB=$(call stage_db,floorplan) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-clock-tree:
 	env CHECK_DB=$(FINAL_DB) SPEF=$(BUILD_DIR)/final/$(DESIGN).spef CHECK_OUT=build/checks/clock \
@@ -92,7 +92,7 @@ ci-placement:
 	@$(STAGE) $(CI_BUILD)/legal $(OR_COMMON) flow/ci_legalize.tcl $(CI_BUILD)/scan_stitch/$(DESIGN).odb -- \
 		env INPUT_DB=$(CI_BUILD)/scan_stitch/$(DESIGN).odb $(OPENROAD) flow/ci_legalize.tcl
 	signoff run signoff/pga.toml --early $(CI_DB) --out build/signoff/ci.early -j 4
-	env CHECK_DB=$(CI_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	env CHECK_DB=$(CI_DB) FLOORPLAN_DB=$(CI_BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Hand-off views for the integrator
 # The committed views in handoff/ are rebuilt into the build's hand-off folder

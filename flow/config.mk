@@ -49,6 +49,8 @@ export DIE_WIDTH = 235.44
 export DIE_HEIGHT = 293.76
 export UTILIZATION_PCT = 46
 export UTILIZATION_BAND_PCT = 5
+# A step of the 2.16 um core grid moves the start by 0.37 to 0.44 points.
+export UTILIZATION_START_BAND_PCT = 0.5
 export CORE_MARGIN = 2.16
 export SITE = asap7sc7p5t
 export MACRO_HALO = 2.16

@@ -30,8 +30,9 @@ if {[llength $macros] != 10} {
 # The outline is fixed by the settings since RTL freeze, so that a change in
 # synthesis or in the ECO cannot move it. The core is the die less the margin,
 # on the 2.16 um grid of the power straps and rows. The utilization that the
-# netlist gives is printed here, and the floorplan check judges it against
-# UTILIZATION_PCT on the final database.
+# netlist gives is printed here, before the taps. The floorplan check judges
+# the start, taps included, on this stage's database, and the utilization of
+# the placed and finished block on theirs.
 set grid 2.16
 set margin $::env(CORE_MARGIN)
 set die_width $::env(DIE_WIDTH)

@@ -1,4 +1,5 @@
-# Floorplan and scan rule check of a placed pga database (CHECK_DB) or DEF (CHECK_DEF)
+# Floorplan and scan rule check of a placed pga database (CHECK_DB) or DEF (CHECK_DEF),
+# with the starting utilization from the floorplan stage's database (FLOORPLAN_DB)
 
 proc setting {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -38,8 +39,26 @@ if {$block eq "NULL"} {
   error "no block in the input"
 }
 
+# Floorplan stage
+# Its database goes into a database object of its own, as the session
+# already holds the checked design.
+set floorplan_path [setting FLOORPLAN_DB]
+if {![file exists $floorplan_path]} {
+  error "no floorplan database $floorplan_path"
+}
+set floorplan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $floorplan_db $floorplan_path} message]} {
+  error "unreadable floorplan database $floorplan_path: $message"
+}
+set floorplan_chip [$floorplan_db getChip]
+if {$floorplan_chip eq "NULL" || [$floorplan_chip getBlock] eq "NULL"} {
+  error "no block in the floorplan database $floorplan_path"
+}
+set floorplan_block [$floorplan_chip getBlock]
+
 set utilization [number_setting UTILIZATION_PCT]
 set band [number_setting UTILIZATION_BAND_PCT]
+set start_band [number_setting UTILIZATION_START_BAND_PCT]
 set halo [number_setting MACRO_HALO]
 set chains [number_setting SCAN_CHAINS]
 set balance [number_setting SCAN_BALANCE_PCT]
@@ -82,23 +101,53 @@ if {abs($width_um - $outline_width) * $dbu > 0.5 || abs($height_um - $outline_he
 
 # Utilization: cells, taps and macros over the core
 # Filler cells of a finished block are left out, as they fill every row.
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set used 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    continue
+proc areas {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
   }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [list $cells $taps $macros $core_area]
 }
-set percent [expr {$core_area > 0 ? 100.0 * $used / $core_area : 0}]
+
+lassign [areas $block] cells taps macro_area core_area
+set percent [expr {$core_area > 0 ? 100.0 * ($cells + $taps + $macro_area) / $core_area : 0}]
 puts [format "utilization %.1f%%" $percent]
 if {abs($percent - $utilization) > $band} {
   fault utilization [format "%.1f%% is outside %.0f%% +- %.0f" $percent $utilization $band]
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# Starting utilization, on the floorplan stage's database
+lassign [areas $floorplan_block] cells taps macro_area core_area
+if {$core_area <= 0} {
+  error "no core in the floorplan database $floorplan_path"
+}
+set start [expr {100.0 * ($cells + $taps + $macro_area) / $core_area}]
+puts [format "start utilization %.2f%%, cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" \
+  $start $cells $taps $macro_area $core_area]
+if {abs($start - $utilization) > $start_band} {
+  fault start [format "%.2f%% is outside %.0f%% +- %s" $start $utilization $start_band]
 }
 
 # Keep-outs: no row and no cell within the halo of a macro
@@ -333,7 +382,7 @@ if {$share > $slvt_limit} {
 }
 
 # Verdict
-set rules {outline utilization keepout pins macros scan layers vt}
+set rules {outline utilization start keepout pins macros scan layers vt}
 foreach rule $rules {
   set found [lsearch -all -inline -index 0 $faults $rule]
   if {[llength $found]} {

@@ -8,12 +8,30 @@ log_dir=build/flow/check_floorplan_selftest
 mkdir -p "$log_dir"
 status=0
 
+# Floorplan for the start rule
+# The SLVT case, whose cells, taps and macros fill 46.45% of its core, is the
+# floorplan of the cases of other rules.
+start_db="$log_dir/floorplan_46.odb"
+cat >"$log_dir/write_db.tcl" <<'END'
+read_lef -tech $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef -library $lef
+}
+read_def tests/cases/floorplan_slvt.def
+write_db $::env(START_DB)
+END
+rm -f "$start_db"
+if ! env START_DB="$start_db" openroad -no_init -no_splash -exit "$log_dir/write_db.tcl" >"$log_dir/write_db.log" 2>&1; then
+  echo "selftest: no database from tests/cases/floorplan_slvt.def (see $log_dir/write_db.log)"
+  status=1
+fi
+
 reject() {
   case_name=$1
   pattern=$2
   shift 2
   log="$log_dir/$case_name.log"
-  if env "$@" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >"$log" 2>&1; then
+  if env FLOORPLAN_DB="$start_db" "$@" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >"$log" 2>&1; then
     echo "selftest $case_name: the check passed a bad input"
     return 1
   fi
@@ -53,6 +71,8 @@ expect_fault pin_side "FAIL pins: s_axis_tvalid is on east, expected west" CHECK
 expect_fault signal_layers "FAIL layers: signal layers M2-M9" CHECK_DEF=$bad_def SIGNAL_LAYERS=M2-M9
 expect_fault missing_setting "missing setting SCAN_CHAINS" CHECK_DEF=$bad_def SCAN_CHAINS=
 expect_fault missing_input "no DEF" CHECK_DEF=tests/cases/absent.def
+expect_fault missing_floorplan "no floorplan database" CHECK_DEF=$bad_def FLOORPLAN_DB=tests/cases/absent.odb
+expect_fault unreadable_floorplan "unreadable floorplan database" CHECK_DEF=$bad_def FLOORPLAN_DB=$bad_def
 
 # Generated cases
 generated="$log_dir/generated"
