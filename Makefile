@@ -12,7 +12,7 @@ early: place
 check-floorplan: place
 	env CHECK_DB=$(call stage_db,place) FLOORPLAN_DB=$(call stage_db,floorplan) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-selftest:
+check-floorplan-selftest: synth
 	scripts/check_floorplan_selftest.sh
 
 # Sign-off
@@ -71,13 +71,15 @@ own-selftests:
 # The flow runs in its own folder with a placement that is not timing-driven,
 # because CI checks constraints, macros, supplies, floorplan and chains here,
 # not slack. The stitched database is legalised before the floorplan check,
-# whose keep-out rule needs cells on their rows.
+# whose keep-out rule needs cells on their rows. The floorplan self-test takes
+# its netlist from the CI build.
 CI_BUILD = build/ci
 CI_DB = $(CI_BUILD)/legal/$(DESIGN).odb
 
 .PHONY: ci ci-model ci-signoff ci-placement
 
-ci: ci-model ci-signoff ci-placement check-floorplan-selftest
+ci: ci-model ci-signoff ci-placement
+	$(MAKE) --no-print-directory check-floorplan-selftest BUILD_DIR=$(CI_BUILD)
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py

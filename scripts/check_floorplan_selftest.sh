@@ -8,9 +8,10 @@ log_dir=build/flow/check_floorplan_selftest
 mkdir -p "$log_dir"
 status=0
 
-# Floorplan for the start rule
+# Floorplans for the start rule
 # The SLVT case, whose cells, taps and macros fill 46.45% of its core, is the
-# floorplan of the cases of other rules.
+# floorplan of the cases of other rules. The released outline is floorplanned
+# again from the synthesised netlist.
 start_db="$log_dir/floorplan_46.odb"
 cat >"$log_dir/write_db.tcl" <<'END'
 read_lef -tech $::env(TECH_LEF)
@@ -23,6 +24,13 @@ END
 rm -f "$start_db"
 if ! env START_DB="$start_db" openroad -no_init -no_splash -exit "$log_dir/write_db.tcl" >"$log_dir/write_db.log" 2>&1; then
   echo "selftest: no database from tests/cases/floorplan_slvt.def (see $log_dir/write_db.log)"
+  status=1
+fi
+
+released="$log_dir/released"
+if ! flow/stage.sh "$released" flow/common.tcl "$SDC" flow/floorplan.tcl "$SYNTH_NETLIST" -- \
+  env DIE_WIDTH=235.44 DIE_HEIGHT=293.76 openroad -no_init -no_splash -exit flow/floorplan.tcl; then
+  echo "selftest: no floorplan of the released outline"
   status=1
 fi
 
@@ -92,4 +100,8 @@ expect_only_fault scan_balance scan_balance scan "chain lengths 2 to 3 differ by
 # The SLVT case with its share allowed breaks the outline alone.
 expect_only_fault outline slvt outline "die 146.88 x 190.08 um, expected 235.44 x 293.76" \
   SLVT_MAX_PCT=40 DIE_WIDTH=235.44 DIE_HEIGHT=293.76
+# The same case with the released floorplan breaks the start alone. That
+# start moves with the netlist, so only its whole points are matched.
+expect_only_fault start slvt start "42." \
+  SLVT_MAX_PCT=40 DIE_WIDTH=146.88 DIE_HEIGHT=190.08 FLOORPLAN_DB="$released/pga.odb"
 exit $status
