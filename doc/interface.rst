@@ -82,8 +82,8 @@ Ports
      - out
      - 1
      - south
-     - high for one cycle after the last beat of the phase-estimate packet
-       is transferred
+     - high for one cycle, the cycle after the edge that transfers the last
+       beat of the phase-estimate packet
    * - ``error``
      - out
      - 1
@@ -107,10 +107,11 @@ Ports
 
 A beat is transferred on a rising edge at which both ``tvalid`` and ``tready``
 are high. While the engine is idle, out of reset and not holding a patch,
-``s_axis_tready`` is high, whether or not a beat is offered. The engine holds ``m_axis_tdata``, ``m_axis_tuser`` and
-``m_axis_tlast`` stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
-low, and never lowers ``m_axis_tvalid`` before the beat is transferred, except
-by reset.
+``s_axis_tready`` is high, whether or not a beat is offered. It stays high
+while a packet is received or discarded. The engine holds ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` stable while ``m_axis_tvalid`` is high
+and ``m_axis_tready`` is low, and never lowers ``m_axis_tvalid`` before the
+beat is transferred, except by reset.
 
 Input packets
 -------------
@@ -155,28 +156,29 @@ then line 1, up to line 27, with ``s_axis_tlast`` on the last beat only. Word
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-Each case below raises ``error`` for one cycle and drops the packet. Beats are
-still accepted and discarded up to and including the next beat with
-``s_axis_tlast`` high. A dropped configuration leaves the configuration as it
-was, and a dropped patch leaves the engine idle.
+Each case below drops the packet and raises ``error``. Beats are still
+accepted and discarded up to and including the next beat with ``s_axis_tlast``
+high. A dropped configuration leaves the configuration as it was, and a dropped
+patch leaves the engine idle. ``error`` is high for the one cycle after the
+edge that transfers the beat named below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 55 45
 
    * - Case
-     - When ``error`` is raised
+     - Beat
    * - configuration beat without ``s_axis_tlast``
-     - after the beat that ends the packet
+     - the beat that ends the packet
    * - configuration with ``limit`` 0 or above 8, or ``floor`` 0 or above 8
-     - after the beat
+     - the configuration beat
    * - patch with ``s_axis_tlast`` before beat 1,792
-     - after that beat
+     - the beat with ``s_axis_tlast`` high
    * - patch without ``s_axis_tlast`` on beat 1,792
-     - after the beat that ends the packet
+     - the beat that ends the packet
    * - beat with ``s_axis_tuser`` high inside a patch (a configuration
-       inside a patch)
-     - after the beat that ends the packet; the configuration is not applied
+       inside a patch, which is not applied)
+     - the beat that ends the packet
 
 Output packets
 --------------
@@ -223,14 +225,16 @@ Status beat:
      - mean absolute gradient of the last iteration after mean removal
    * - 63:32
      - ``processing_cycles``
-     - rising edges from the edge that transfers the last patch beat to the
-       first edge at which ``m_axis_tvalid`` is high
+     - T1 - T0, where T0 is the edge that transfers the last patch beat and
+       T1 the first edge that samples ``m_axis_tvalid`` high
    * - 79:64
      - ``latency``
-     - largest read-to-write-back latency seen, in cycles, saturating at 31
+     - largest read-to-write-back latency of this patch, in cycles,
+       saturating at 31
    * - 111:80
      - ``saturated``
-     - samples clamped at any lane output, saturating at 2^32 - 1
+     - samples of this patch clamped at any lane output, saturating at
+       2^32 - 1
    * - 127:112
      - 
      - 0
@@ -248,9 +252,10 @@ Meeting requests
    * - Case
      - Outcome
    * - a beat offered while the engine processes or sends a patch
-     - ``s_axis_tready`` stays low from the transfer of the last patch beat
-       until ``done``, so configuration packets and the next patch wait.
-       They are accepted once ``done`` has been raised.
+     - ``s_axis_tready`` is low from the transfer of the last patch beat, and
+       configuration packets and the next patch wait. ``s_axis_tready`` rises
+       three cycles after ``done``, and it is still low in the cycle in which
+       ``done`` is high and in the two after it.
    * - back-pressure on the output
      - output stalls with its beat held; processing is finished by then, so
        nothing else waits

@@ -26,9 +26,9 @@ The expected status beats carry the model's values in every field that the
 model defines. The testbench masks ``processing_cycles`` and ``latency`` in
 beat 32 and the whole of beat 33, and checks them as follows:
 
-* ``processing_cycles`` equals the testbench's own count of rising edges from
-  the edge that transfers the last patch beat to the first edge with
-  ``m_axis_tvalid`` high
+* ``processing_cycles`` equals T1 - T0 as the testbench counts them, where T0
+  is the edge that transfers the last patch beat and T1 the first edge that
+  samples ``m_axis_tvalid`` high
 * ``latency`` is at least 11 and at most 12
 * each iteration length is not zero for the iterations run, zero after them,
   and their sum is below ``processing_cycles``
