@@ -273,12 +273,10 @@ second stage and a leaf register, three edges after it is first sampled low.
    * - Ports
      - During and after reset
    * - ``s_axis_tready``, ``m_axis_tvalid``, ``done``, ``error``
-     - live for up to three cycles after the first edge that samples
-       ``rst_n`` low, then low until reset ends. A beat transferred in those
-       three cycles is lost.
-   * - ``s_axis_tready``
-     - rises within four cycles after the first edge that samples ``rst_n``
-       high, and the engine accepts a configuration or a patch
+     - as given in the interface description, section Reset timing. The
+       handshakes close at the first edge that samples ``rst_n`` low, so a
+       neighbour may share ``rst_n`` with the engine or run through its
+       reset.
    * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
      - not reset, and meaningful only while ``m_axis_tvalid`` is high
    * - ``scan_out``

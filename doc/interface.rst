@@ -266,13 +266,22 @@ Meeting requests
      - cannot happen: the schedule gives every bank one access a cycle, and
        an RTL assertion checks it
    * - reset during any transfer or pass
-     - the transfer is lost and the pass ends; the next patch starts clean
+     - the packet in transfer is cut and the pass ends, and the next patch
+       starts clean (see Reset timing)
 
 Reset timing
 ------------
 
-The minimum reset is two cycles of ``rst_n`` low. After the first edge at which
-``rst_n`` is sampled low, ``s_axis_tready``, ``m_axis_tvalid``, ``done`` and
-``error`` may stay live for up to three cycles, and a beat transferred then is
-lost. From the fourth edge they are low until reset ends. After the first edge
-at which ``rst_n`` is sampled high, ``s_axis_tready`` rises within four cycles.
+The minimum reset is two cycles of ``rst_n`` low. ``s_axis_tready`` and
+``m_axis_tvalid`` are low from the cycle after the first edge that samples
+``rst_n`` low, and a beat offered meanwhile waits. A beat can still be
+transferred at that edge, and ``done`` or ``error`` can then pulse in the next
+cycle for the packet that the beat ends. No beat is transferred after that
+edge, so ``done`` and ``error`` never pulse for a packet that the reset cut.
+
+If edge 1 is the first edge that samples ``rst_n`` high, ``s_axis_tready``
+rises at edge 4, and edge 5 is the first that can transfer a beat.
+``m_axis_tvalid`` stays low until the output of a new patch is ready. If the
+sender goes on with an input packet that the reset cut, the engine takes the
+rest as a new packet, which is malformed and dropped with an ``error`` pulse.
+An output packet that the reset cut is never finished.

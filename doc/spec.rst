@@ -444,14 +444,15 @@ first sampled high. Every clock gate opens while its leaf reset is asserted, so
 one leaf reset cycle clears every register behind it. The minimum reset is two
 cycles of ``rst_n`` low.
 
-During reset, ``s_axis_tready``, ``m_axis_tvalid``, ``done`` and ``error`` are
-low. They stay live for up to three cycles after ``rst_n`` falls, because of the
-reset pipeline. A beat transferred in those cycles is lost. After ``rst_n``
-rises, ``s_axis_tready`` rises within four cycles and the engine accepts a
-configuration or a patch. A reset in the middle of any pass ends it: the
-partial results in the banks and the accumulators are not used by the next
-patch, whose first passes write before they read. The configuration returns to
-its reset values.
+The leaf comes too late for the stream ports, so the ingress and the egress
+each keep a copy of the first two stages beside their ports. Each unit forces
+its handshake (``s_axis_tready`` or ``m_axis_tvalid``) low while either copy
+holds the reset. The ports are closed before the units behind them are reset
+and stay closed until those units are out of reset. The cycles at the ports
+are given in the interface description, section Reset timing. A reset in the
+middle of any pass ends it: the partial results in the banks and the
+accumulators are not used by the next patch, whose first passes write before
+they read. The configuration returns to its reset values.
 
 Errors
 ------
