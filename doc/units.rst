@@ -15,7 +15,9 @@ Package and leaves
 ``pga_pkg`` holds ``LANES = 4``, the line, word and sample counts and the shared
 types. ``pga_reset_tree #(.LEAVES(N))`` has ``rst_n`` in and ``rst[N-1:0]``
 out. Leaves: 0 ingress, 1 egress, 2 peak, 3 sequencer, 4 network, 5 to 8 the
-lanes, 9 reduce, 10 phase.
+lanes, 9 reduce, 10 phase. The ingress and the egress also take ``rst_n``
+itself, for their own copies of the tree's first two stages, which close the
+stream handshakes three edges before their leaf arrives.
 
 Wrappers
 --------
