@@ -17,12 +17,15 @@ module pga_tb;
   localparam int LATENCY_LOW = 11;
   localparam int LATENCY_HIGH = 12;
   localparam int RESET_CYCLES = 2;
+  localparam int RESET_PASSES = 5;
   localparam int FIRST_RESET_CYCLES = 8;
   localparam int RESET_LIVE_EDGES = 4;
+  localparam int PORT_HOLD_EDGES = 3;
   localparam int READY_RISE_EDGES = 4;
   localparam int ITERATION_RESET_WAIT = 1300;
   localparam int EGRESS_RESET_BEATS = 64;
   localparam int EGRESS_RESET_HOLD = 16;
+  localparam int EGRESS_CUT_BEATS = 900;
   localparam int TAIL_CYCLES = 64;
   localparam int FAILURES_SHOWN = 8;
   localparam int FAILURES_MAX = 64;
@@ -83,6 +86,7 @@ module pga_tb;
   bit input_gaps = 1'b0;
   bit output_stalls = 1'b0;
   bit output_hold = 1'b0;
+  bit output_open = 1'b0;
   bit compare_enable = 1'b1;
   int offer_index = 0;
 
@@ -95,6 +99,8 @@ module pga_tb;
   int accepted = 0;
   int out_index = 0;
   int out_seen = 0;
+  int input_packet_beats = 0;
+  int output_packet_beats = 0;
   int done_count = 0;
   int error_count = 0;
   bit done_due = 1'b0;
@@ -234,6 +240,8 @@ module pga_tb;
   function automatic void clear_counts();
     out_index = 0;
     out_seen = 0;
+    input_packet_beats = 0;
+    output_packet_beats = 0;
     done_count = 0;
     error_count = 0;
     done_due = 1'b0;
@@ -243,10 +251,67 @@ module pga_tb;
     output_stalled = 1'b0;
   endfunction
 
+  // Transfers
+  // Packets are framed by the beats actually taken since reset, so a patch cut
+  // by a reset and finished afterwards is expected to be dropped as malformed.
+  function automatic void take_input();
+    packet_t kind = packet_end[offer_index];
+    input_packet_beats++;
+    if ((kind == PATCH && input_packet_beats != PATCH_BEATS) || (kind == CONFIG && input_packet_beats != 1)) begin
+      kind = MALFORMED;
+    end
+    if (s_axis_tlast) begin
+      input_packet_beats = 0;
+    end
+
+    case (kind)
+      CONFIG: begin
+        $display("cycle %0d: input beat %0d ends a configuration", cycle, offer_index);
+      end
+      PATCH: begin
+        $display("cycle %0d: input beat %0d ends a patch", cycle, offer_index);
+        busy = 1'b1;
+        first_valid_due = 1'b1;
+        patch_end_cycle = cycle;
+      end
+      MALFORMED: begin
+        $display("cycle %0d: input beat %0d ends a malformed packet", cycle, offer_index);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void take_output();
+    int packet_length = PATCH_BEATS;
+    string packet_name = "image";
+    if (m_axis_tuser) begin
+      packet_length = PHASE_BEATS;
+      packet_name = "phase-estimate";
+    end
+    out_seen++;
+    output_packet_beats++;
+    if (m_axis_tlast) begin
+      if (output_packet_beats != packet_length) begin
+        fail($sformatf("%s packet of %0d beats, expected %0d", packet_name, output_packet_beats, packet_length));
+      end
+      output_packet_beats = 0;
+    end
+    if (compare_enable) begin
+      check_output_beat();
+    end
+    if (m_axis_tuser && m_axis_tlast) begin
+      done_due = 1'b1;
+    end
+  endfunction
+
   // Monitor
   // Everything is sampled here on the rising edge and driven on the falling
   // edge, so no check races the design or the drivers.
   initial begin : monitor
+    bit reset_edge;
+    bit port_hold;
+
     forever begin
       @(posedge clk);
       cycle++;
@@ -257,7 +322,8 @@ module pga_tb;
       end
 
       // Reset tracking
-      if (!rst_n && rst_n_before) begin
+      reset_edge = !rst_n && rst_n_before;
+      if (reset_edge) begin
         reset_age = 0;
         release_age = -1;
         clear_counts();
@@ -272,15 +338,23 @@ module pga_tb;
       end
       rst_n_before = rst_n;
 
-      // Outputs may stay live for three edges after reset is sampled, and
-      // beats transferred then are lost, so those edges are not judged.
+      // Port handshakes
+      // The ports close from the edge after rst_n is first sampled low until
+      // the last edge at which the port units see their leaf reset, two edges
+      // after rst_n is first sampled high.
+      port_hold = reset_age >= 1 && (!rst_n || (release_age >= 0 && release_age < PORT_HOLD_EDGES));
+      if (port_hold && (s_axis_tready || m_axis_tvalid)) begin
+        fail($sformatf("port open in reset: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      end
+
+      // done and error may stay live for three edges after reset is sampled,
+      // so those edges are not judged for them.
       if (reset_age < RESET_LIVE_EDGES) begin
         output_stalled = 1'b0;
         done_due = 1'b0;
       end else if (!rst_n) begin
-        if (s_axis_tready || m_axis_tvalid || done || error) begin
-          fail($sformatf("in reset: s_axis_tready %b m_axis_tvalid %b done %b error %b",
-                         s_axis_tready, m_axis_tvalid, done, error));
+        if (done || error) begin
+          fail($sformatf("in reset: done %b error %b", done, error));
         end
       end else begin
 
@@ -323,15 +397,6 @@ module pga_tb;
                            {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
           end
         end
-        if (m_axis_tvalid && m_axis_tready) begin
-          out_seen++;
-          if (compare_enable) begin
-            check_output_beat();
-          end
-          if (m_axis_tuser && m_axis_tlast) begin
-            done_due = 1'b1;
-          end
-        end
         output_stalled = m_axis_tvalid && !m_axis_tready;
         stalled_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
 
@@ -347,25 +412,20 @@ module pga_tb;
         if (!busy && idle_edges > READY_RISE_EDGES && release_age > READY_RISE_EDGES && !s_axis_tready) begin
           fail("s_axis_tready low while the engine is idle");
         end
-        if (s_axis_tvalid && s_axis_tready) begin
-          accepted++;
-          case (packet_end[offer_index])
-            CONFIG: begin
-              $display("cycle %0d: input beat %0d ends a configuration", cycle, offer_index);
-            end
-            PATCH: begin
-              $display("cycle %0d: input beat %0d ends a patch", cycle, offer_index);
-              busy = 1'b1;
-              first_valid_due = 1'b1;
-              patch_end_cycle = cycle;
-            end
-            MALFORMED: begin
-              $display("cycle %0d: input beat %0d ends a malformed packet", cycle, offer_index);
-            end
-            default: begin
-            end
-          endcase
+      end
+
+      // Beats taken
+      // Every transfer counts, so a beat taken while a port should be closed
+      // is not offered again. A beat transferred at the edge that first
+      // samples reset belongs to the packet that the reset cuts.
+      if (s_axis_tvalid && s_axis_tready) begin
+        accepted++;
+        if (!reset_edge) begin
+          take_input();
         end
+      end
+      if (m_axis_tvalid && m_axis_tready && !reset_edge) begin
+        take_output();
       end
     end
   end
@@ -378,6 +438,8 @@ module pga_tb;
       @(negedge clk);
       if (output_hold) begin
         m_axis_tready = 1'b0;
+      end else if (output_open) begin
+        m_axis_tready = 1'b1;
       end else if (output_stalls) begin
         if (stall_left > 0) begin
           stall_left--;
@@ -433,10 +495,14 @@ module pga_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic finish_run();
+  task automatic wait_output();
     while (out_index < out_total) begin
       @(negedge clk);
     end
+  endtask
+
+  task automatic finish_run();
+    wait_output();
     repeat (TAIL_CYCLES) @(negedge clk);
 
     if (out_index != out_total) begin
@@ -570,7 +636,7 @@ module pga_tb;
     stall_factor = output_stalls ? 6 : 2;
     budget += in_total * gap_factor + out_total * stall_factor + 4 * TAIL_CYCLES;
     if (test.substr(0, 5) == "reset_") begin
-      budget *= 2;
+      budget *= RESET_PASSES;
     end
     watchdog_limit = budget;
     $display("%s: %0d input beats, %0d outputs, %0d malformed packets, watchdog %0d cycles",
@@ -580,6 +646,7 @@ module pga_tb;
   // Run sequence
   initial begin : run
     int first_patch;
+    int cut;
 
     if (!$value$plusargs("test=%s", test)) begin
       abort("no +test=NAME given");
@@ -608,6 +675,20 @@ module pga_tb;
         reset_pulse();
         offer(0);
         send_beats(0, in_total - 1);
+
+        // Sender outside the reset
+        // The sender goes on with the patch through the reset. Its first beat
+        // is taken at the edge that samples reset and lost, the next waits for
+        // s_axis_tready, and the rest of the patch is dropped as malformed.
+        wait_output();
+        cut = first_patch + PATCH_BEATS / 2;
+        send_beats(0, cut - 1);
+        fork
+          send_beats(cut, in_total - 1);
+          reset_pulse();
+        join
+        errors_expected = 1;
+        send_beats(0, in_total - 1);
       end
       "reset_iteration": begin
         send_beats(0, in_total - 1);
@@ -630,6 +711,29 @@ module pga_tb;
         reset_pulse();
         output_hold = 1'b0;
         offer(0);
+        send_beats(0, in_total - 1);
+
+        // Reset while idle
+        // The sender shares the reset, so its configuration beat is first
+        // offered at the third edge after reset is first sampled.
+        wait_output();
+        repeat (READY_RISE_EDGES) @(negedge clk);
+        reset_pulse();
+        @(negedge clk);
+        send_beats(0, in_total - 1);
+
+        // Reset with the output open
+        // The extra output is cut before it is complete, so it is not compared.
+        wait_output();
+        compare_enable = 1'b0;
+        output_open = 1'b1;
+        send_beats(0, in_total - 1);
+        while (out_seen < OUTPUT_BEATS + EGRESS_CUT_BEATS) begin
+          @(negedge clk);
+        end
+        compare_enable = 1'b1;
+        reset_pulse();
+        @(negedge clk);
         send_beats(0, in_total - 1);
       end
       default: begin
