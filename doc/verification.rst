@@ -36,6 +36,13 @@ beat 32 and the whole of beat 33, and checks them as follows:
 The testbench also counts the malformed packets it sends and checks one
 ``error`` pulse for each, and one ``done`` pulse for each output.
 
+Around every reset the testbench requires ``s_axis_tready`` and
+``m_axis_tvalid`` to be low from the edge after ``rst_n`` is first sampled low
+until two edges after it is first sampled high. It counts a beat transferred at
+any edge, so a beat taken while a port should be closed is not offered again
+and fails the run. Every image packet must hold 1,792 beats and every
+phase-estimate packet 34.
+
 Runs
 ----
 
@@ -80,10 +87,17 @@ Each run is one ``+test=NAME`` of the testbench, with a watchdog.
      - random gaps on the input and long back-pressure on the output
    * - ``reset_ingress``
      - reset at its minimum length in the middle of a patch, a beat offered in
-       the first cycle after release, then a full patch
+       the first cycle after release, then a full patch. A second reset in the
+       middle of a patch follows while a sender outside the reset goes on
+       offering beats. Its beat waits for ``s_axis_tready``, and the rest of
+       the patch is dropped as malformed before a full patch.
    * - ``reset_iteration``
      - reset at its minimum length during the conjugate products of the
        first iteration, then a new patch
    * - ``reset_egress``
      - reset at its minimum length during egress with ``m_axis_tready`` held
-       low, a beat offered in the first cycle after release, then a new patch
+       low, a beat offered in the first cycle after release, then a new patch.
+       A reset while idle follows, after which a sender that shares the reset
+       offers limit 1, floor 4 and threshold 0 at the third edge and then a
+       patch. A last reset comes during egress with ``m_axis_tready`` held
+       high, and the image packet of the next patch must be 1,792 beats.
