@@ -17,7 +17,7 @@ module pga_tb;
   localparam int LATENCY_LOW = 11;
   localparam int LATENCY_HIGH = 12;
   localparam int RESET_CYCLES = 2;
-  localparam int RESET_PASSES = 5;
+  localparam int RESET_PASSES = 7;
   localparam int FIRST_RESET_CYCLES = 8;
   localparam int RESET_LIVE_EDGES = 4;
   localparam int PORT_HOLD_EDGES = 3;
@@ -104,6 +104,8 @@ module pga_tb;
   int done_count = 0;
   int error_count = 0;
   bit done_due = 1'b0;
+  bit error_due = 1'b0;
+  bit released = 1'b0;
   bit busy = 1'b0;
   int idle_edges = 0;
   bit first_valid_due = 1'b0;
@@ -276,6 +278,7 @@ module pga_tb;
       end
       MALFORMED: begin
         $display("cycle %0d: input beat %0d ends a malformed packet", cycle, offer_index);
+        error_due = 1'b1;
       end
       default: begin
       end
@@ -311,6 +314,8 @@ module pga_tb;
   initial begin : monitor
     bit reset_edge;
     bit port_hold;
+    bit done_allowed;
+    bit error_allowed;
 
     forever begin
       @(posedge clk);
@@ -322,6 +327,9 @@ module pga_tb;
       end
 
       // Reset tracking
+      done_allowed = done_due;
+      error_allowed = error_due;
+      error_due = 1'b0;
       reset_edge = !rst_n && rst_n_before;
       if (reset_edge) begin
         reset_age = 0;
@@ -333,6 +341,7 @@ module pga_tb;
       if (rst_n && !rst_n_before) begin
         release_age = 0;
         ready_seen = 1'b0;
+        released = 1'b1;
       end else if (release_age >= 0 && release_age <= READY_RISE_EDGES) begin
         release_age++;
       end
@@ -348,8 +357,13 @@ module pga_tb;
       end
 
       // done and error may stay live for three edges after reset is sampled,
-      // so those edges are not judged for them.
+      // so a missing pulse is not judged there, but a pulse needs a transfer
+      // that ended its packet. Power-up is left out, as the outputs may start
+      // at any value.
       if (reset_age < RESET_LIVE_EDGES) begin
+        if (released && ((done && !done_allowed) || (error && !error_allowed))) begin
+          fail($sformatf("after reset: done %b error %b with no transferred beat behind it", done, error));
+        end
         output_stalled = 1'b0;
         done_due = 1'b0;
       end else if (!rst_n) begin
@@ -422,10 +436,16 @@ module pga_tb;
         accepted++;
         if (!reset_edge) begin
           take_input();
+        end else if (s_axis_tlast) begin
+          error_due = 1'b1;
         end
       end
-      if (m_axis_tvalid && m_axis_tready && !reset_edge) begin
-        take_output();
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (!reset_edge) begin
+          take_output();
+        end else if (m_axis_tuser && m_axis_tlast) begin
+          done_due = 1'b1;
+        end
       end
     end
   end
@@ -677,11 +697,11 @@ module pga_tb;
         send_beats(0, in_total - 1);
 
         // Sender outside the reset
-        // The sender goes on with the patch through the reset. Its first beat
-        // is taken at the edge that samples reset and lost, the next waits for
-        // s_axis_tready, and the rest of the patch is dropped as malformed.
+        // The sender goes on with the patch through the reset. Its beat at the
+        // edge that samples reset is taken and lost, and the patch's last beat
+        // waits for s_axis_tready and is then dropped as a malformed patch.
         wait_output();
-        cut = first_patch + PATCH_BEATS / 2;
+        cut = first_patch + PATCH_BEATS - 2;
         send_beats(0, cut - 1);
         fork
           send_beats(cut, in_total - 1);
@@ -729,6 +749,20 @@ module pga_tb;
         output_open = 1'b1;
         send_beats(0, in_total - 1);
         while (out_seen < OUTPUT_BEATS + EGRESS_CUT_BEATS) begin
+          @(negedge clk);
+        end
+        compare_enable = 1'b1;
+        reset_pulse();
+        @(negedge clk);
+        send_beats(0, in_total - 1);
+
+        // Reset before the last beat
+        // The status beat is sent at the edge that samples reset, so the
+        // lengths beat is left waiting and must raise no done.
+        wait_output();
+        compare_enable = 1'b0;
+        send_beats(0, in_total - 1);
+        while (out_seen < OUTPUT_BEATS + STATUS_BEAT) begin
           @(negedge clk);
         end
         compare_enable = 1'b1;
