@@ -40,8 +40,10 @@ Around every reset the testbench requires ``s_axis_tready`` and
 ``m_axis_tvalid`` to be low from the edge after ``rst_n`` is first sampled low
 until two edges after it is first sampled high. It counts a beat transferred at
 any edge, so a beat taken while a port should be closed is not offered again
-and fails the run. Every image packet must hold 1,792 beats and every
-phase-estimate packet 34.
+and fails the run. At the first edge that samples reset and the three after
+it, where ``done`` and ``error`` may stay live, a pulse needs a transferred
+beat that ended its packet. Every image packet must hold 1,792 beats and every phase-estimate
+packet 34.
 
 Runs
 ----
@@ -87,10 +89,10 @@ Each run is one ``+test=NAME`` of the testbench, with a watchdog.
      - random gaps on the input and long back-pressure on the output
    * - ``reset_ingress``
      - reset at its minimum length in the middle of a patch, a beat offered in
-       the first cycle after release, then a full patch. A second reset in the
-       middle of a patch follows while a sender outside the reset goes on
-       offering beats. Its beat waits for ``s_axis_tready``, and the rest of
-       the patch is dropped as malformed before a full patch.
+       the first cycle after release, then a full patch. A second reset comes
+       near the end of a patch while a sender outside the reset goes on
+       offering beats. The patch's last beat waits for ``s_axis_tready`` and
+       is dropped as a malformed patch before a full patch.
    * - ``reset_iteration``
      - reset at its minimum length during the conjugate products of the
        first iteration, then a new patch
@@ -99,5 +101,7 @@ Each run is one ``+test=NAME`` of the testbench, with a watchdog.
        low, a beat offered in the first cycle after release, then a new patch.
        A reset while idle follows, after which a sender that shares the reset
        offers limit 1, floor 4 and threshold 0 at the third edge and then a
-       patch. A last reset comes during egress with ``m_axis_tready`` held
-       high, and the image packet of the next patch must be 1,792 beats.
+       patch. Another reset comes during egress with ``m_axis_tready`` held
+       high, and the image packet of the next patch must be 1,792 beats. The
+       last reset comes at the edge that sends a status beat, and the waiting
+       lengths beat must raise no ``done``.
