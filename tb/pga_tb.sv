@@ -431,7 +431,8 @@ module pga_tb;
       // Beats taken
       // Every transfer counts, so a beat taken while a port should be closed
       // is not offered again. A beat transferred at the edge that first
-      // samples reset belongs to the packet that the reset cuts.
+      // samples reset belongs to the packet that the reset cuts, and the
+      // pulse that its tlast may still raise is allowed.
       if (s_axis_tvalid && s_axis_tready) begin
         accepted++;
         if (!reset_edge) begin
