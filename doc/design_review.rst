@@ -144,3 +144,26 @@ covers it.
      - moderate
      - The lane count is fixed at four.
      - specification, section Units
+   * - 17
+     - A reset of the minimum two cycles, with the sender sharing ``rst_n``:
+       ``s_axis_tready`` is still high at the third edge after ``rst_n`` is
+       first sampled low, where the ingress's leaf reset clears it, so the
+       configuration beat offered after release is taken there and lost, and
+       the patch runs at the reset configuration. On the output side
+       ``m_axis_tvalid`` stays high for three edges and sends beats of the
+       cut packet after ``rst_n`` has risen.
+     - serious
+     - The ingress and the egress keep their own copies of the reset tree's
+       first two stages and hold ``s_axis_tready`` and ``m_axis_tvalid`` low
+       from the first edge that samples ``rst_n`` low.
+     - bench runs ``reset_ingress`` and ``reset_egress``, which judge both
+       handshakes at every edge of each reset
+   * - 18
+     - The outline of 235.44 x 293.76 um came from an estimate that counted
+       scan flops, taps and repair ahead of time: the synthesised cells
+       (15,808 um2), taps (322 um2) and macros (12,289 um2) fill 42.5% of its
+       core against the required 46%, and no check measured the start.
+     - moderate
+     - The outline is 231.12 x 276.48 um, 46.02% at the floorplan, and the
+       floorplan check judges the start on the floorplan database.
+     - floorplan check, rule ``start``, and its self-test on the old outline

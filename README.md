@@ -72,17 +72,17 @@ the run column names one of the project's own scripts.
 
 ## RTL freeze
 
-The RTL is frozen at commit ddd2b88, the last RTL change, which gave each step
-of the vectoring CORDIC a module of its own. The die is 235.44 x 293.76 um,
-and cells, taps and macros filled 45% of the core after placement repair (46%
-after the clock tree and routing). A later RTL change needs a reason from a
-report, a review or a failing test. The second full pass's record took the
-single gate of `u_network`, which clocks about 3,900 registers, for the
-cause of the routed block's clock spread, and named splitting it as the next
-RTL change. Read domain by domain on run C's extracted database, the
-network's mean arrival is within 10 ps of the ungated tree's; the spread lies
-inside the domains, worst on one long branch of lane 0, so no RTL change
-follows (runs: clock tree and routing trials).
+The RTL is frozen at commit 6bce1d5, the last RTL change, which closes the
+stream handshakes from the first edge that samples `rst_n` low (doc:
+interface description, section Reset timing). The outline is fixed at that
+freeze at 231.12 x 276.48 um: the synthesised cells, taps and macros fill
+46.02% of its 226.8 x 272.16 um core at the floorplan (28,406 of
+61,726 um2), which the floorplan check measures. A later RTL change needs a
+reason from a report, a review or a failing test. The single gate of
+`u_network`, which clocks about 3,900 registers, is not the cause of the
+clock spread: read domain by domain on an extracted database, the network's
+mean arrival is within 10 ps of the ungated tree's, and the spread lies
+inside the domains (runs: clock tree and routing trials).
 
 ## Using it
 
@@ -93,13 +93,13 @@ pictures) and Python 3 with numpy and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check with its self-test |
+| `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check (the starting utilization on the floorplan database among its rules) with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
 | `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair in rounds on extracted parasitics, gate sizing on the extracted values, then detailed routing again inside the global routes), fill, the final database, netlist and SPEF, and the GDS |
 | `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, late and early timing models at SS and FF, both SDC files, the clock arrival table, the final netlist, the logical and physical netlists, and the SPEF |
 | `make handoff-views` | rebuilds the committed views of `handoff/` from the final database into `build/pga/handoff/` and compares them byte for byte (`handoff-views-compare` compares only, `handoff-views-renew` copies them back) |
 | `make handoff-trial` | checks that the abstract and the models agree on the pins, times the models in a wrapper with OpenSTA at SS and FF and compares them with the block's own port timing; `handoff-trial-selftest` and `handoff-views-selftest` show both checks failing on a bad input |
-| `make signoff` | rebuilds the block to GDS and the hand-off views from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners (the committed hand-off views among them), then the project's own checks (floorplan and scan rules with utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset, hand-off views and trial) and their self-tests; hours, outside CI |
+| `make signoff` | rebuilds the block to GDS and the hand-off views from a clean checkout, runs `signoff run signoff/pga.toml` on every check in both modes and corners (the committed hand-off views among them), then the project's own checks (floorplan and scan rules with the starting and final utilization, SLVT share and chain balance, clock insertion delay, skew and port-register arrival, scan flush, four-state reset, hand-off views and trial) and their self-tests; hours, outside CI |
 | `make placed-image`, `make routed-image` | the layout pictures |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `python3 model/focus_study.py` | the focusing figures of the model note |
