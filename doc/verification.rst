@@ -42,8 +42,8 @@ until two edges after it is first sampled high. It counts a beat transferred at
 any edge, so a beat taken while a port should be closed is not offered again
 and fails the run. At the first edge that samples reset and the three after
 it, where ``done`` and ``error`` may stay live, a pulse needs a transferred
-beat that ended its packet. Every image packet must hold 1,792 beats and every phase-estimate
-packet 34.
+beat that ended its packet. Every image packet must hold 1,792 beats and
+every phase-estimate packet 34.
 
 Runs
 ----
@@ -103,5 +103,5 @@ Each run is one ``+test=NAME`` of the testbench, with a watchdog.
        offers limit 1, floor 4 and threshold 0 at the third edge and then a
        patch. Another reset comes during egress with ``m_axis_tready`` held
        high, and the image packet of the next patch must be 1,792 beats. The
-       last reset comes at the edge that sends a status beat, and the waiting
-       lengths beat must raise no ``done``.
+       last reset comes at the edge that sends the status beat, and the
+       iteration beat, still waiting, must raise no ``done``.
