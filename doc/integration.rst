@@ -1,13 +1,14 @@
 Pencader-PGA integration
 ========================
 
-``pga`` is one flat ASAP7 hard macro of 235.44 by 293.76 um with a single
-clock, ``clk``, closed at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It sits
-between the backprojection engine, which feeds its input stream on the west
-edge, and the NoC bridge, which takes its output stream on the east edge. The
-clock, reset, flags and scan pins are on the south edge. Every figure below
-comes from run M of the twelfth pass, the clean build of release 1.0 (doc:
-release 1.0), which gave SIGNOFF PASS, unless another run is named.
+``pga`` is one flat ASAP7 hard macro of 231.12 by 276.48 um (run N of the
+thirteenth pass) with a single clock, ``clk``, closed at 1.125 GHz (889 ps)
+at SS, 0.63 V, 100 C. It sits between the backprojection engine, which feeds
+its input stream on the west edge, and the NoC bridge, which takes its output
+stream on the east edge. The clock, reset, flags and scan pins are on the
+south edge. Every figure below comes from run M of the twelfth pass, the
+clean build of release 1.0 (doc: release 1.0), which gave SIGNOFF PASS, unless
+another run is named.
 
 Views
 -----
@@ -52,10 +53,12 @@ begins with a line that names its generator.
 Outline and pins
 ----------------
 
-The outline is 235.44 by 293.76 um with its origin at the lower left corner,
+The outline is 231.12 by 276.48 um with its origin at the lower left corner,
 and the LEF places the macro at ``FOREIGN pga 0 0``. The block keeps its cells
-and rows 2.16 um inside the outline, so the core is 231.12 by 289.44 um. All
-signal pins are 0.024 by 0.24 um shapes that touch the outline.
+and rows 2.16 um inside the outline, so the core is 226.8 by 272.16 um. All
+signal pins are 0.024 by 0.24 um shapes that touch the outline. The outline,
+the core and the pin positions below were read from the floorplan database of
+run N of the thirteenth pass.
 
 .. list-table::
    :header-rows: 1
@@ -68,13 +71,14 @@ signal pins are 0.024 by 0.24 um shapes that touch the outline.
    * - west
      - ``s_axis_tdata[0:127]``
      - M4
-     - y = 31.98 for bit 0 up to 261.756 for bit 127, at a pitch of
-       1.728, with bits 0 to 63 below the control pins and 64 to 127 above
+     - y = 30.204 for bit 0 up to 246.3 for bit 127, at a pitch of 1.632
+       or 1.68 on a 0.048 um grid, with bits 0 to 63 below the control
+       pins and 64 to 127 above
    * - west
      - ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tuser``,
        ``s_axis_tvalid``
      - M4
-     - y = 144.252, 145.98, 147.756 and 149.532
+     - y = 135.756, 137.436, 139.068 and 140.7
    * - east
      - ``m_axis_tdata[0:127]``
      - M4
@@ -83,15 +87,15 @@ signal pins are 0.024 by 0.24 um shapes that touch the outline.
      - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tuser``,
        ``m_axis_tvalid``
      - M4
-     - y = 144.252, 145.98, 147.756 and 149.532
+     - y = 135.756, 137.436, 139.068 and 140.7
    * - south
      - ``error``, ``scan_en``, ``clk``, ``rst_n``, ``done``
      - M5
-     - x = 114.732, 116.22, 117.708, 119.244 and 120.732
+     - x = 112.572, 114.06, 115.548, 117.084 and 118.572
    * - south
      - ``scan_in[i]``, ``scan_out[i]``
      - M5
-     - one pair a chain, from x = 8.796 for ``scan_in[0]`` to 226.668 for
+     - one pair a chain, from x = 8.652 for ``scan_in[0]`` to 222.492 for
        ``scan_out[15]``, each ``scan_out[i]`` 1.2 um east of ``scan_in[i]``
    * - north
      - none
@@ -102,9 +106,11 @@ Supplies and grid
 -----------------
 
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is eleven vertical
-M9 straps, 1.6 um wide at a pitch of 21.6 um, from y = 2.151 to 291.609 um.
-``VSS`` straps start at x = 4.06 um and ``VDD`` straps at x = 7.26 um. The top
-must land its own M9 supply straps on these shapes, at the same positions and
+M9 straps, 1.6 um wide at a pitch of 21.6 um, from y = 2.151 to 274.329 um.
+``VSS`` straps start at x = 4.06 um and ``VDD`` straps at x = 7.26 um. These
+straps were read from the power grid database of run N of the thirteenth
+pass, where the M5 to M8 straps keep the pitches given below. The top must
+land its own M9 supply straps on these shapes, at the same positions and
 width. The block's static drop was computed with ideal supplies at exactly
 these 22 shapes, so a top grid that feeds fewer of them or through a weaker
 path adds its own drop to the block's figures.
@@ -117,17 +123,21 @@ Keep-outs
 ---------
 
 The LEF obstructs M1 to M9 and the threshold-voltage layers from y = 0 to
-291.623 um over the full width, so the top may not route over the block on
+274.343 um over the full width, so the top may not route over the block on
 any layer and reaches it only at the pins. A strip of 2.14 um along the north
-edge is left open by the abstract writer. The block has no cells there, but
-whether its layout holds no shape in the strip was not checked, so the top
-should treat the whole outline as blocked. The LEF gives no halo. The block
-itself keeps 2.16 um between its outline and its rows.
+edge is left open by the abstract writer. The abstract of run N of the
+thirteenth pass is not yet written, so these two figures are derived, not
+read. The writer obstructs every occupied layer over the bounding box of the
+block, and in run N's power grid and clock tree databases that box ends at
+the top of the ``VSS`` M5 straps, 0.023 um above the core. The block has no
+cells in the strip, but whether its layout holds no shape there was not
+checked, so the top should treat the whole outline as blocked. The LEF gives
+no halo. The block itself keeps 2.16 um between its outline and its rows.
 
 Clock
 -----
 
-``clk`` enters on M5 at x = 117.708 um on the south edge and drives a
+``clk`` enters on M5 at x = 115.548 um (run N) on the south edge and drives a
 buffered tree of 824 cells through 10 to 14 levels to 12,960 flops and the ten
 SRAM clock pins (run J). The pin presents 1.92 to 2.50 fF to the top's tree
 (pins and wire of the port net). The block was timed with a
