@@ -1,14 +1,16 @@
 Pencader-PGA integration
 ========================
 
-``pga`` is one flat ASAP7 hard macro of 231.12 by 276.48 um (run N of the
-thirteenth pass) with a single clock, ``clk``, closed at 1.125 GHz (889 ps)
-at SS, 0.63 V, 100 C. It sits between the backprojection engine, which feeds
-its input stream on the west edge, and the NoC bridge, which takes its output
-stream on the east edge. The clock, reset, flags and scan pins are on the
-south edge. Every figure below comes from run M of the twelfth pass, the
-clean build of release 1.0 (doc: release 1.0), which gave SIGNOFF PASS, unless
-another run is named.
+``pga`` is one flat ASAP7 hard macro of 231.12 by 276.48 um with a single
+clock, ``clk``, built for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It sits
+between the backprojection engine, which feeds its input stream on the west
+edge, and the NoC bridge, which takes its output stream on the east edge.
+The clock, reset, flags and scan pins are on the south edge. Every figure
+below comes from run N of the thirteenth pass, the build of the committed
+hand-off views, unless another run is named. Run N is not signed off: it
+misses setup at SS by 10.6 ps on the paths from ``m_axis_tready`` (see Port
+budgets) and the clock tree's insertion delay. Release 1.0 (doc: release
+1.0) has the old outline and the old reset behaviour at the stream ports.
 
 Views
 -----
@@ -138,24 +140,24 @@ Clock
 -----
 
 ``clk`` enters on M5 at x = 115.548 um (run N) on the south edge and drives a
-buffered tree of 824 cells through 10 to 14 levels to 12,960 flops and the ten
-SRAM clock pins (run J). The pin presents 1.92 to 2.50 fF to the top's tree
+buffered tree of 831 cells through 10 to 16 levels to 12,964 flops and the ten
+SRAM clock pins. The pin presents 1.92 to 2.50 fF to the top's tree
 (pins and wire of the port net). The block was timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input, ``clk`` included, and no other
 input transition. That cell gives the clock 17.5 to 19.4 ps of transition at
 the port net's load at SS and 8.7 to 10.0 ps at FF, and with the port net it
 takes 5.6 ps (late) of every arrival at SS and 3.1 ps at FF.
 
-The insertion delay at SS is 287.2 to 375.6 ps (late, from the clock edge at
-the pin) and the skew over all sinks 88.5 ps, against targets of 350 and
-80 ps that run M does not meet. Both stand open in the pending list.
+The insertion delay at SS is 321.8 to 385.2 ps (late, from the clock edge at
+the pin), over the target of 350 ps, which stands open in the pending list.
+The skew over all sinks is 63.4 ps, within the target of 80 ps.
 
 The clock arrival table gives, for each port group and for all flops
 together, the earliest, mean and latest arrival, late and early, at SS and
 FF. Its rows for the ``clk`` port net give the driving cell's share. At SS,
-the block captures the input stream at a mean of 343.0 ps late and launches
-the output stream at 352.9 ps. The port budgets below count from the budget
-reference register, the flop whose arrival (334.0 ps late and 284.7 ps early
+the block captures the input stream at a mean of 365.8 ps late and launches
+the output stream at 343.7 ps. The port budgets below count from the budget
+reference register, the flop whose arrival (350.4 ps late and 301.5 ps early
 at SS) lies nearest the mean over all flops. The table names the flop that a
 session of one corner chooses. A session that times both corners at once, as
 the flow's stages do, chooses another flop near the mean. A neighbour whose
@@ -204,6 +206,11 @@ cannot run, so the top takes the budgets from this table.
      -
      - 490 / 0
 
+Run N misses the input budget of ``m_axis_tready`` by 10.6 ps at SS: its
+paths to the load enables of the output registers need the pin by 434.4 ps,
+and a top must keep to that figure until the block meets 445 ps again. Every
+other budget is met.
+
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 The clock carries 27 ps of setup and 8 ps of hold uncertainty. Cell and net
 delays are derated by 5% each way, and the SRAM arcs by 10%. In the scan shift
@@ -230,10 +237,10 @@ ways (``scripts/model_derates.py``):
 * Setup and hold. A top's derates scale delay arcs but not checks, so each
   input's setup and hold arcs carry the block's own derate share: the
   difference between the block's derated and underated figures at that pin,
-  20 to 34 ps at SS.
+  22 to 36 ps at SS.
 * Early clock-to-output. The early models' arcs are the late arcs moved, per
   transition, by the block's underated early arrival less its late one at
-  that pin, -17 to -29 ps at SS.
+  that pin, -17 to -52 ps at SS.
 
 The clock-to-output arcs are underated. The top applies its own cell derate
 to them, as to any cell; with the block's 5% each way it reads the block's
