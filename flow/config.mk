@@ -152,6 +152,10 @@ export ECO_PORT_HOLD_MARGIN_PS = 10
 export ECO_SLEW_MARGIN_PCT = 40
 # The ECO routes the whole block again, with the same threads.
 export ECO_ROUTE_THREADS ?= 8
+# Threshold voltage swaps after the ECO's routing (flow/eco_swap.tcl) bring
+# each endpoint to this slack on the extracted values. The final stage fills
+# and extracts again, so a small margin is kept.
+export ECO_SWAP_TARGET_PS = 2
 
 # Final
 # The rows carry the implant of their cells' Vt, so each Vt has its fillers.

@@ -17,7 +17,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 OR_COMMON = flow/common.tcl $(SDC)
 stage_db = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
-.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route eco_repair eco_route final gds handoff ci-flow placed-image routed-image
+.PHONY: setup synth floorplan pdn scan_replace global_place scan_stitch place cts global_route detail_route eco_repair eco_route eco_swap final gds handoff ci-flow placed-image routed-image
 
 setup:
 	@$(STAGE) $(BUILD_DIR)/setup design.json flow/setup.tcl $(RTL_FILES) -- $(YOSYS) flow/setup.tcl
@@ -61,9 +61,14 @@ detail_route: global_route
 	@$(STAGE) $(BUILD_DIR)/detail_route $(OR_COMMON) flow/routing.tcl flow/detail_route.tcl $(call stage_db,global_route) -- \
 		env INPUT_DB=$(call stage_db,global_route) $(OPENROAD) flow/detail_route.tcl
 
-final: eco_route
-	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl $(call stage_db,eco_route) -- \
-		env INPUT_DB=$(call stage_db,eco_route) $(OPENROAD) flow/final.tcl
+eco_swap: eco_route
+	@$(STAGE) $(BUILD_DIR)/eco_swap $(OR_COMMON) flow/eco_size.tcl flow/eco_swap.tcl $(call stage_db,eco_route) -- \
+		sh -c 'env INPUT_DB=$(call stage_db,eco_route) ECO_SWAP_STEP=choose $(OPENROAD) flow/eco_swap.tcl && \
+		env INPUT_DB=$(call stage_db,eco_route) ECO_SWAP_STEP=apply $(OPENROAD) flow/eco_swap.tcl'
+
+final: eco_swap
+	@$(STAGE) $(BUILD_DIR)/final $(OR_COMMON) flow/final.tcl $(call stage_db,eco_swap) -- \
+		env INPUT_DB=$(call stage_db,eco_swap) $(OPENROAD) flow/final.tcl
 
 # ECO on the routed database, in two sessions: repair on extracted
 # parasitics, global routes for the touched nets and every wire removed, then
