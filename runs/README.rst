@@ -527,3 +527,47 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,338 (sign-off's cell area)
+   * - thirteenth pass, run N: ``make handoff routed-image`` from an empty
+       build folder on commit 9e79c93, the port hold and the outline of
+       231.12 x 276.48 um (record: thirteenth pass)
+     - placement repair
+     - -8.5
+     - -0.011
+     - not timed
+     - 
+     - 
+     - 29,855 with the macros
+   * - thirteenth pass, run N
+     - clock tree; global routing
+     - -61.0
+     - -1.176
+     - +0.5 ps
+     - 0 (19.80% usage)
+     - 
+     - 30,672 with the macros
+   * - thirteenth pass, run N
+     - ECO repair and routing; final, extracted
+     - -10.6
+     - -0.213
+     - +0.2 ps
+     - 0
+     - no router marker
+     - 
+   * - thirteenth pass, run N
+     - sign-off on e507f6b, SIGNOFF FAIL in slack and electrical, the
+       routing check unfinished at landing
+     - -10.2
+     - -0.194
+     - +0.2 ps
+     - 
+     - drc and lvs passed
+     - 
+   * - thirteenth pass, threshold voltage swaps on run N's routed database
+       (stage ``eco_swap``, run after run N)
+     - final, extracted; sign-off's slack check alone passed (+2.6 ps)
+     - +2.1
+     - 0
+     - +0.2 ps
+     - 
+     - 
+     - 
