@@ -8,8 +8,9 @@ edge, and the NoC bridge, which takes its output stream on the east edge.
 The clock, reset, flags and scan pins are on the south edge. Every figure
 below comes from run N of the thirteenth pass, the build of the committed
 hand-off views, unless another run is named. Run N is not signed off: it
-misses setup at SS by 10.6 ps on the paths from ``m_axis_tready`` (see Port
-budgets) and the clock tree's insertion delay. Release 1.0 (doc: release
+misses setup at SS by 10.2 ps on the paths from ``m_axis_tready`` (see Port
+budgets), the transition limit on five pins inside the block and the clock
+tree's insertion delay. Release 1.0 (doc: release
 1.0) has the old outline and the old reset behaviour at the stream ports.
 
 Views
@@ -206,8 +207,8 @@ cannot run, so the top takes the budgets from this table.
      -
      - 490 / 0
 
-Run N misses the input budget of ``m_axis_tready`` by 10.6 ps at SS: its
-paths to the load enables of the output registers need the pin by 434.4 ps,
+Run N misses the input budget of ``m_axis_tready`` by 10.2 ps at SS: its
+paths to the load enables of the output registers need the pin by 434.8 ps,
 and a top must keep to that figure until the block meets 445 ps again. Every
 other budget is met.
 

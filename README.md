@@ -11,9 +11,10 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: not signed off.** The main branch misses setup at SS by 10.6 ps
-on the paths from `m_axis_tready` to the output registers, and the clock
-tree's insertion delay (321.8 to 385.2 ps against 350 ps). Release 1.0
+**Status: not signed off.** The main branch's last build, run N, misses
+setup at SS by 10.2 ps on the paths from `m_axis_tready` to the output
+registers, the transition limit on five pins (349.8 ps against 320 ps) and
+the clock tree's insertion delay (321.8 to 385.2 ps against 350 ps). Release 1.0
 (tag `v1.0`, commit 1e13db6) is not signed off either: its clock tree
 missed insertion delay (375.6 ps) and skew (88.5 ps against 80 ps).
 
@@ -146,7 +147,7 @@ below. Release 1.0 stays as tagged.
 Each of these stands in `signoff/pending` with its figure, from run N of the
 thirteenth pass, unless another run is named or the item says it has no row.
 
-- Setup misses by 10.6 ps at SS on the paths from `m_axis_tready` to the
+- Setup misses at SS on the paths from `m_axis_tready` to the
   load enables of the 130 egress output registers (sign-off: -10.2 ps, 38 endpoints). The ECO read
   +15.2 ps on its estimate and the reroute took 25.9 ps, against 0.4 to
   4.7 ps in runs I to M. Each path holds a 60 ps hold buffer for the port
