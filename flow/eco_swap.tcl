@@ -168,7 +168,11 @@ set db [ord::get_db]
 set handle [open $swaps_file r]
 set count 0
 while {[gets $handle line] >= 0} {
-  lassign $line name master_name
+  # The names are the database's, with its escapes, so the line is split
+  # on its space and not read as a Tcl list, which would drop them.
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+    error "eco swap: unparsed line in $swaps_file: $line"
+  }
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
