@@ -6,12 +6,12 @@ clock, ``clk``, built for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It sits
 between the backprojection engine, which feeds its input stream on the west
 edge, and the NoC bridge, which takes its output stream on the east edge.
 The clock, reset, flags and scan pins are on the south edge. Every figure
-below comes from run N of the thirteenth pass, the build of the committed
-hand-off views, unless another run is named. Run N is not signed off: it
-misses setup at SS by 10.2 ps on the paths from ``m_axis_tready`` (see Port
-budgets), the transition limit on five pins inside the block and the clock
-tree's insertion delay. Release 1.0 (doc: release
-1.0) has the old outline and the old reset behaviour at the stream ports.
+below comes from the build of release 1.1 and of the committed hand-off
+views, run N of the thirteenth pass finished in the fourteenth pass (runs:
+thirteenth and fourteenth pass), unless another run is named. It is signed
+off; the clock tree's insertion delay misses the project's own target (see
+Clock). Release 1.0 (doc: release 1.0) has the old outline and the old reset
+behaviour at the stream ports.
 
 Views
 -----
@@ -128,13 +128,12 @@ Keep-outs
 The LEF obstructs M1 to M9 and the threshold-voltage layers from y = 0 to
 274.343 um over the full width, so the top may not route over the block on
 any layer and reaches it only at the pins. A strip of 2.14 um along the north
-edge is left open by the abstract writer. The abstract of run N of the
-thirteenth pass is not yet written, so these two figures are derived, not
-read. The writer obstructs every occupied layer over the bounding box of the
-block, and in run N's power grid and clock tree databases that box ends at
-the top of the ``VSS`` M5 straps, 0.023 um above the core. The block has no
-cells in the strip, but whether its layout holds no shape there was not
-checked, so the top should treat the whole outline as blocked. The LEF gives
+edge is left open by the abstract writer: both figures were read from the
+committed abstract. The writer obstructs every occupied layer over the
+bounding box of the block, which ends at the top of the ``VSS`` M5 straps,
+0.023 um above the core. The block has no cells in the strip, but whether
+its layout holds no shape there was not checked, so the top should treat
+the whole outline as blocked. The LEF gives
 no halo. The block itself keeps 2.16 um between its outline and its rows.
 
 Clock
@@ -207,10 +206,9 @@ cannot run, so the top takes the budgets from this table.
      -
      - 490 / 0
 
-Run N misses the input budget of ``m_axis_tready`` by 10.2 ps at SS: its
-paths to the load enables of the output registers need the pin by 434.8 ps,
-and a top must keep to that figure until the block meets 445 ps again. Every
-other budget is met.
+Every budget is met at SS. ``m_axis_tready`` has the least margin: its
+paths to the load enables of the output registers meet the 445 ps input
+budget with 2.6 ps to spare.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 The clock carries 27 ps of setup and 8 ps of hold uncertainty. Cell and net

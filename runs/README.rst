@@ -571,3 +571,21 @@ corner.
      - 
      - 
      - 
+   * - fourteenth pass, run N from ``eco_swap`` on, on f489f69: swaps for
+       transition and setup (record: fourteenth pass)
+     - final, extracted
+     - +2.1
+     - 0
+     - +0.2 ps
+     - 
+     - 
+     - 
+   * - fourteenth pass, run N
+     - full sign-off run on 638041e, SIGNOFF PASS (28 checks), the release
+       build
+     - +2.6
+     - 0
+     - +0.2 ps
+     - 
+     - routing, drc and lvs passed
+     - 18,259 (sign-off's cell area)

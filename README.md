@@ -11,50 +11,42 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: not signed off.** The main branch's last build, run N, misses
-setup at SS by 10.2 ps on the paths from `m_axis_tready` to the output
-registers, the transition limit on five pins (349.8 ps against 320 ps) and
-the clock tree's insertion delay (321.8 to 385.2 ps against 350 ps). Release 1.0
-(tag `v1.0`, commit 1e13db6) is not signed off either: its clock tree
-missed insertion delay (375.6 ps) and skew (88.5 ps against 80 ps).
+**Status: signed off, release 1.1 (tag `v1.1`, commit a4638bf).** The
+sign-off command gave SIGNOFF PASS on the release build, in `make signoff`
+(28 checks passed) and in its release run on the release commit (30 checks
+passed with the release bars; doc: release 1.1). One of the project's own
+targets is missed and stands open: the clock tree's insertion delay at SS, 321.8 to 385.2 ps against
+350 ps. Release 1.0 (tag `v1.0`, commit 1e13db6) missed the same target
+(375.6 ps) and its skew (88.5 ps against 80 ps).
 
 Since release 1.0 the stream handshakes close at the first edge that
 samples `rst_n` low, and the outline is 231.12 x 276.48 um, sized so that
-the frozen RTL starts at 46% of the core. Run N of the thirteenth pass
-(runs: thirteenth pass) built the block from an empty build folder with
-`make handoff routed-image THREADS=8` in a fresh clone of 9e79c93, and then
-ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` in the same clone on
-e507f6b, which changes only the testbench, the documents, the pending list
-and the committed hand-off views, so every stage was up to date.
-The sign-off command failed two checks: slack (setup -10.2 ps at SS, 38
-endpoints, every one reached from `m_axis_tready`) and electrical (five pins
-over the 320 ps transition limit, 349.8 ps at worst, on two nets of
-`u_network`). Every other check that finished passed: rebuilt (8 of 8
-views), size, structure, design, bench, coverage, equiv, placement,
-gatesim, mutants, rtl, parasitics, corners, power, grid, lvs, crossings,
-drc, exceptions, constrained, clocks, sdc, ir and macros. The routing check
-and the last ones after it had not finished when this status was written,
-so `make signoff` had not reached its own checks. Those ran beside it on the
-same build with the same targets: the floorplan, scan flush, four-state
-reset, hand-off views and hand-off trial checks and every self-test passed,
-and the clock tree check failed on insertion delay alone. The new stage
-`eco_swap`, added after run N, swaps one hold buffer on the `m_axis_tready`
-paths to its faster twin; on run N's routed database the sign-off command's
-slack check then passed, setup +2.6 ps and hold +0.2 ps. It has not yet run
-inside `make signoff`.
+the frozen RTL starts at 46% of the core. The release build is run N
+(runs: thirteenth pass), built with `make handoff routed-image THREADS=8`
+from an empty build folder in a fresh clone of 9e79c93, and finished in the
+same clone on f489f69 from the stage `eco_swap` on (runs: fourteenth pass):
+every earlier stage was up to date by the content of its inputs. The swap
+stage took two cells on the routed database to their faster
+threshold-voltage twins, a flop that drove a 73 um net over the transition
+limit and a hold buffer on the paths from `m_axis_tready`. `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` then ran on 638041e and ended with status
+0: setup +2.6 ps at SS, hold +0.2 ps at FF, every transition within 320 ps
+(304.5 ps at worst), and every one of the project's own checks passed except
+the clock tree's insertion delay. The release commit a4638bf adds the
+figures that this run recorded.
 
 ![routed block](doc/images/routed.png)
 
-The routed block (runs: thirteenth pass, run N): eight sample banks in two rows, the
+The routed block (runs: fourteenth pass): eight sample banks in two rows, the
 accumulator and phase memories between the south banks, input pins on the
 west edge, output pins on the east edge, and clock, reset, flags and scan pins
 on the south edge. Supply nets are hidden.
 
 ## Targets and results
 
-Figures from the routed block are from run N of the thirteenth pass, read
-by the sign-off command unless the run column names one of the project's
-own scripts.
+Figures from the routed block are from the release build (run N, finished
+in the fourteenth pass), read by `make signoff` on 638041e: by the sign-off
+command unless the run column names one of the project's own scripts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,20 +55,20 @@ own scripts.
 | Bench runs matching the model | 12 of 12 | 12 of 12, also on both netlists | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | signoff coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20, 3 survivors listed | signoff mutants |
-| Cells | about 143,000 placed (specification, section Size); at most 156,000 synthesised | 130,026 synthesised, 141,857 placed | signoff size |
+| Cells | about 143,000 placed (specification, section Size); at most 156,000 synthesised | 130,016 synthesised (the flow's count: 130,026), 141,857 placed | signoff size |
 | Die area | fixed at RTL freeze (the locked goal: at most 69,163 um2) | 63,900.1 um2 (231.12 x 276.48 um) | signoff size, scripts/check_floorplan.tcl |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
-| Setup slack, SS, 5% OCV | 0 or better | -10.2 ps (not met; 38 endpoints from `m_axis_tready`); +2.6 ps after the `eco_swap` stage on the same database | signoff slack |
+| Setup slack, SS, 5% OCV | 0 or better | +2.6 ps, on the paths from `m_axis_tready` | signoff slack |
 | Hold slack, FF | 0 or better | +0.2 ps | signoff slack |
 | Insertion delay | at most 350 ps at SS | 321.8 to 385.2 ps, mean 350.7 ps, extracted (not met) | scripts/check_clock_tree.tcl, signoff clocks |
 | Clock skew | at most 80 ps at SS | 63.4 ps over all sinks | scripts/check_clock_tree.tcl, signoff clocks |
 | Clock pin transition, TT | at most 60 ps | passed | signoff clocks |
-| Transition and capacitance | 320 ps, 23.04 fF | 5 pins over 320 ps (not met), 349.8 ps at worst; capacitance passed | signoff electrical |
+| Transition and capacitance | 320 ps, 23.04 fF | 304.5 ps at worst; capacitance passed | signoff electrical |
 | Static IR drop | 3% per rail | 2.00% (14.0 mV) on VDD, 2.14% (15.0 mV) on VSS (estimate: SRAM power from typical views) | signoff ir, power |
-| SLVT share | at most 35% of cells | 29.0% of 141,857 cells | scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 29.1% of 141,857 cells | scripts/check_floorplan.tcl |
 | Scan chains | 16, lengths within 5% | 16 of 810 or 811 flops, flushed in shift mode | scripts/scan_flush.sh |
 | Utilization | 46% at the start | 46.02% at the floorplan, 50.0% after routing | scripts/check_floorplan.tcl |
-| DRC, LVS | no violation beyond a stock block's | both passed; the routing check had not finished | signoff drc, lvs, routing |
+| DRC, LVS | no violation beyond a stock block's | drc, lvs and routing passed | signoff drc, lvs, routing |
 | Netlist against the RTL | proved or simulated equal | passed; equal to the synthesised netlist by proof (signoff equiv) | signoff rtl, equiv |
 | Hand-off views | committed views equal the built ones | 8 of 8 equal (abstract, four timing models, two SDC files, clock arrival table) | signoff rebuilt, make handoff-views-compare |
 | Hand-off trial | the models within 3 ps of the block at the trial's pins | 28 of 28 figures at SS and 28 of 28 at FF | make handoff-trial |
@@ -106,7 +98,7 @@ pictures) and Python 3 with numpy and pytest.
 |---|---|
 | `make ci` | the test command: model tests, generated files up to date, `signoff run signoff/pga.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan and scan rule check (the starting utilization on the floorplan database among its rules) with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and placement repair, each stage saved under `build/pga/` |
-| `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair in rounds on extracted parasitics, gate sizing on the extracted values, then detailed routing again inside the global routes), threshold voltage swaps on the extracted routed database, fill, the final database, netlist and SPEF, and the GDS |
+| `make gds` | the clock tree, global and detailed routing, the ECO on the routed database (repair in rounds on extracted parasitics, gate sizing on the extracted values, then detailed routing again inside the global routes), threshold voltage swaps on the extracted routed database for transition and then setup, fill, the final database, netlist and SPEF, and the GDS |
 | `make handoff` | the hand-off views in `build/pga/handoff/`: GDS, abstract LEF, late and early timing models at SS and FF, both SDC files, the clock arrival table, the final netlist, the logical and physical netlists, and the SPEF |
 | `make handoff-views` | rebuilds the committed views of `handoff/` from the final database into `build/pga/handoff/` and compares them byte for byte (`handoff-views-compare` compares only, `handoff-views-renew` copies them back) |
 | `make handoff-trial` | checks that the abstract and the models agree on the pins, times the models in a wrapper with OpenSTA at SS and FF and compares them with the block's own port timing; `handoff-trial-selftest` and `handoff-views-selftest` show both checks failing on a bad input |
@@ -136,31 +128,32 @@ content of its inputs changes.
 
 ## Closed and open
 
-Closed on the main branch (run N): every target in the table above except
-setup slack and the clock tree's insertion delay and transition, the stream ports'
-behaviour at reset with its bench tests, and the 46% starting utilization
-with its check. Open: the rows of `signoff/pending` and the weaknesses
-below. Release 1.0 stays as tagged.
+Closed in release 1.1 (the release build): every target in the table above
+except the clock tree's insertion delay, the stream ports' behaviour at
+reset with its bench tests, and the 46% starting utilization with its
+check. Open: the rows of `signoff/pending` and the weaknesses below.
+Release 1.0 stays as tagged.
 
 ## Open items and known weaknesses
 
-Each of these stands in `signoff/pending` with its figure, from run N of the
-thirteenth pass, unless another run is named or the item says it has no row.
+Each of these stands in `signoff/pending` with its figure, from the release
+build (runs: thirteenth and fourteenth pass), unless another run is named or
+the item says it has no row.
 
-- Setup misses at SS on the paths from `m_axis_tready` to the
-  load enables of the 130 egress output registers (sign-off: -10.2 ps, 38 endpoints). The ECO read
-  +15.2 ps on its estimate and the reroute took 25.9 ps, against 0.4 to
-  4.7 ps in runs I to M. Each path holds a 60 ps hold buffer for the port
-  hold margin, and the port hold adds a term to the FIFO's pop. The mends
-  (the pop with `m_axis_tready` as its last term, a larger ECO margin on the
-  port paths, or a resize or Vt swap of the pop's fan-out on the routed
-  database) each need a run, and none was run (runs: thirteenth pass).
-- Five pins exceed the 320 ps transition limit at SS (349.8 ps at worst,
-  on `u_network/_04269_` into two NOR2 gates, and 341.2 ps on the net that
-  `u_network/read_data[700]` drives, with a scan input on it). The ECO
-  repairs transition with a 40% margin on its estimates, and the reroute
-  lengthened these nets. The swap stage does not treat transition; a
-  driver's faster twin or a resize with the net rerouted is the next step.
+- The release build was not one clean run: its stages up to the ECO's
+  routing were built on 9e79c93 and the rest on f489f69 in the same build
+  folder, where the stage stamps, which hash each stage's inputs, settings
+  and command, showed the earlier stages up to date. A clean build of the
+  release commit takes about 5 hours 45 minutes and was not run. No row.
+- Setup at SS has 2.6 ps to spare, on the paths from `m_axis_tready` to the
+  load enables of the 130 egress output registers. Each path holds a hold
+  buffer, now in LVT, for the port hold margin, and the port hold adds a
+  term to the FIFO's pop. The reroute of run N's ECO took 25.9 ps from
+  these paths, and the swap stage won it back after routing (runs:
+  thirteenth and fourteenth pass). No row.
+- The swap stage judges a transition swap's hold with `scan_en` low and
+  with it free under the functional constraints, not under the shift
+  mode's own; the sign-off command's shift mode then passed. No row.
 - The clock tree misses insertion delay at SS with extracted parasitics:
   321.8 to 385.2 ps against 350 ps. Skew is 63.4 ps, within 80 ps on the
   smaller core (run M: 287.2 to 375.6 ps and 88.5 ps). Three attempts were
@@ -190,7 +183,7 @@ thirteenth pass, unless another run is named or the item says it has no row.
   full pass). No row.
 - The tree stage is not repeatable: runs L and M parted by one mirrored
   cell on the same placed database (runs: twelfth pass). The committed
-  views equal run N's, and a later clean build may not rebuild them, so the
+  views equal the release build's, and a later clean build may not rebuild them, so the
   `rebuilt` check would then fail. The cause was not found. No row.
 - The routed block has 141,857 cells (130,026 synthesised) against the
   requirements' estimate of about 52,000; the specification plans the
@@ -207,9 +200,10 @@ thirteenth pass, unless another run is named or the item says it has no row.
   after 4 hours 28 minutes. A coarser GCell grid, the change to try for the
   memory, has not had a finished trial (runs: analysis after the tenth
   pass).
-- CI took 24.5 minutes on 3218116 from a clean clone with an empty home
-  folder, niced beside run N's early stages, over the aim of 20 minutes;
-  mutants, synthesis and the power grid take most of it.
+- CI took 965 s on a4638bf from a clean clone with an empty home folder,
+  niced beside the sign-off command's release run, within the aim of 20
+  minutes; on 3218116, beside run N's early stages, it took 24.5 minutes.
+  Mutants, synthesis and the power grid take most of it.
 - Three mutants survive the bench, and no port can observe any of them, by
   reasoning from the RTL (no formal proof was run): bit 4 of the latency age
   counter, which stays below 12; the stuck-open test enable of lane 1's
