@@ -87,8 +87,19 @@ max = 27000
 figure = "bench_rtw_latency_cycles"
 max = 12
 
-# Outline fixed at RTL freeze: 235.44 x 293.76 um, from 46% utilization at an
-# aspect ratio of 1.25.
+# Outline fixed at the RTL freeze of 6bce1d5: 231.12 x 276.48 um (aspect
+# ratio 1.20), where the frozen RTL's synthesised cells, taps and macros fill
+# 46% of the core at the floorplan.
 [[goal]]
 figure = "die_area_um2"
-max = 69163
+max = 63901
+
+[[goal]]
+figure = "die_width_um"
+min = 231.11
+max = 231.13
+
+[[goal]]
+figure = "die_height_um"
+min = 276.47
+max = 276.49
