@@ -8,10 +8,11 @@ edge, and the NoC bridge, which takes its output stream on the east edge.
 The clock, reset, flags and scan pins are on the south edge. Every figure
 below comes from the build of release 1.1 and of the committed hand-off
 views, run N of the thirteenth pass finished in the fourteenth pass (runs:
-thirteenth and fourteenth pass), unless another run is named. It is signed
-off; the clock tree's insertion delay misses the project's own target (see
-Clock). Release 1.0 (doc: release 1.0) has the old outline and the old reset
-behaviour at the stream ports.
+thirteenth and fourteenth pass), unless another run is named. It is not
+signed off: the project's clock tree check fails on insertion delay at SS
+(385.2 ps against 350 ps; see Clock), and the release build was not one
+clean ``make signoff``. Release 1.0 (doc: release 1.0) has the old outline
+and the old reset behaviour at the stream ports.
 
 Views
 -----

@@ -11,13 +11,12 @@ It is built as one flat ASAP7 hard macro, level `pga`, for 1.125 GHz at SS
 (0.63 V, 100 C), with eight 256x128 sample banks, a 256x64 accumulator and a
 256x32 phase memory.
 
-**Status: signed off, release 1.1 (tag `v1.1`, commit a4638bf).** The
-sign-off command gave SIGNOFF PASS on the release build, in `make signoff`
-(28 checks passed) and in its release run on the release commit (30 checks
-passed with the release bars; doc: release 1.1). One of the project's own
-targets is missed and stands open: the clock tree's insertion delay at SS, 321.8 to 385.2 ps against
-350 ps. Release 1.0 (tag `v1.0`, commit 1e13db6) missed the same target
-(375.6 ps) and its skew (88.5 ps against 80 ps).
+**Status: not signed off. Release 1.1 (tag `v1.1`, commit a4638bf).** The
+project's clock tree check fails on insertion delay at SS (385.2 ps against
+350 ps; release 1.0 had 375.6 ps), and the release build was not one clean
+`make signoff`. The sign-off command gave SIGNOFF PASS on the release build,
+in `make signoff` (28 checks passed) and in its release run on the release
+commit (30 checks passed with the release bars; doc: release 1.1).
 
 Since release 1.0 the stream handshakes close at the first edge that
 samples `rst_n` low, and the outline is 231.12 x 276.48 um, sized so that
@@ -56,7 +55,7 @@ command unless the run column names one of the project's own scripts.
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | signoff coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20, 3 survivors listed | signoff mutants |
 | Cells | about 143,000 placed (specification, section Size); at most 156,000 synthesised | 130,016 synthesised (the flow's count: 130,026), 141,857 placed | signoff size |
-| Die area | fixed at RTL freeze (the locked goal: at most 69,163 um2) | 63,900.1 um2 (231.12 x 276.48 um) | signoff size, scripts/check_floorplan.tcl |
+| Die area | the locked outline: 231.12 x 276.48 um, at most 63,901 um2 | 63,900.1 um2 (231.12 x 276.48 um) | signoff size, goals, scripts/check_floorplan.tcl |
 | Clock period | 889 ps | 889 ps | constraints/func.sdc |
 | Setup slack, SS, 5% OCV | 0 or better | +2.6 ps, on the paths from `m_axis_tready` | signoff slack |
 | Hold slack, FF | 0 or better | +0.2 ps | signoff slack |
@@ -162,10 +161,6 @@ the item says it has no row.
   and M7; runs: clock tree attempts), and the tree on M6 and M7 with the
   builder's double-spacing rule on every net above the leaves has not had a
   full build.
-- The locked die-area goal (at most 69,163 um2) and its comment name
-  release 1.0's outline, which started at 42.5% of the core. The goal
-  passes but no longer guards the outline of 231.12 x 276.48 um; the
-  floorplan check's outline and start rules hold it (row `die_area_goal`).
 - The hand-off models' setup and hold arcs carry the block's derate share,
   measured at the SDC's input transition on the same pins that the hand-off
   trial reads, so there the trial checks that the shares reach the arcs,
