@@ -589,3 +589,13 @@ corner.
      - 
      - routing, drc and lvs passed
      - 18,259 (sign-off's cell area)
+   * - run N's release build with the locked outline limits of d7c50e2
+     - ``signoff run --only lock,bench,size,placement,goals`` beside the
+       locked limits: SIGNOFF PARTIAL, 5 checks passed, the three outline
+       goals among them (231.12 x 276.48 um, 63,900.1 um2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,259 (sign-off's cell area)
